@@ -1,0 +1,22 @@
+// ============================================================================
+// fakeram7_256x256.sv : simulation model of the 256x256 SRAM macro
+// ============================================================================
+module fakeram7_256x256 (
+  output logic [255:0] rd_out,
+  input  logic [7:0] addr_in,
+  input  logic       we_in,
+  input  logic [255:0] wd_in,
+  input  logic       clk,
+  input  logic       ce_in
+);
+
+  mme_sram_model #(.WORDS(256), .BITS(256)) u_model (
+    .clk   (clk),
+    .ce    (ce_in),
+    .we    (we_in),
+    .addr  (addr_in),
+    .wdata (wd_in),
+    .rdata (rd_out)
+  );
+
+endmodule
