@@ -1,0 +1,1455 @@
+// ============================================================================
+// mme_tb.sv : self-checking top-level testbench of the engine
+// ============================================================================
+`timescale 1ns / 1ps
+
+module mme_tb;
+
+  // ==========================================================================
+  // Sizes and codes
+  // ==========================================================================
+  localparam int ACT_BEATS      = 128;
+  localparam int WEIGHT_BEATS   = 1024;
+  localparam int STEPS          = 1024;
+
+  localparam logic [1:0] KIND_TOKEN    = 2'd0;
+  localparam logic [1:0] KIND_CODEBOOK = 2'd1;
+  localparam logic [1:0] KIND_CODES    = 2'd2;
+
+  localparam logic [7:0] FLAVOR_NORMAL  = 8'd0;
+  localparam logic [7:0] FLAVOR_SPECIAL = 8'd1;
+
+  localparam logic [11:0] ADDR_ID        = 12'h000;
+  localparam logic [11:0] ADDR_CTRL      = 12'h004;
+  localparam logic [11:0] ADDR_STATUS    = 12'h008;
+  localparam logic [11:0] ADDR_ERR_CLEAR = 12'h00C;
+  localparam logic [11:0] ADDR_BATCHES   = 12'h010;
+
+  localparam logic [31:0] ID_VALUE = 32'h4D4D_4531;
+
+  localparam int STATUS_BUSY       = 0;
+  localparam int STATUS_ERR_DUP    = 8;
+  localparam int STATUS_ERR_EXPERT = 9;
+  localparam int STATUS_ERR_WEIGHT = 10;
+  localparam int STATUS_CORE_RESET = 31;
+
+  // ==========================================================================
+  // Limits
+  // ==========================================================================
+  localparam int  MAX_BATCHES    = 16;
+  localparam int  MAX_ROUTES     = 1024;
+  localparam int  MAX_GATHERS    = 2048;
+  localparam int  MAX_RESULTS    = 2048;
+  localparam int  MAX_ERRORS     = 20;
+  localparam int  IDLE_LIMIT     = 60000;
+  localparam real RESET_NS       = 80.0;
+
+  // clk cycles
+  localparam int  RESET_GRACE    = 4;
+  localparam int  RELEASE_QUIET  = 10;
+
+  // apb_clk cycles
+  localparam int  APB_GRACE      = 3;
+  localparam int  APB_WAIT_LIMIT = 64;
+  localparam int  CROSSING_WAITS = 6;
+  localparam int  CONFIG_SETTLE  = 12;
+  localparam int  STATUS_SETTLE  = 4;
+  localparam int  CORE_START     = 12;
+  localparam real APB_PERIOD_NS  = 10.0;
+
+  // reset sweeps span a crossing access and its handshake, in clk cycles
+  localparam int  SWEEP_SPAN     = 112;
+
+  localparam int     MIN_OCCUPANCY        = 990;
+  localparam longint MACS_PER_TOKEN_BLOCK = 131072;
+  localparam int     MEMORY_LATENCY       = 2;
+  localparam int     ENGINE_RELOAD        = 64;
+
+  localparam int PORT_ROUTE  = 0;
+  localparam int PORT_GATHER = 1;
+  localparam int PORT_ACT    = 2;
+  localparam int PORT_WEIGHT = 3;
+  localparam int PORT_RESULT = 4;
+
+  // ==========================================================================
+  // Pending gather request
+  // ==========================================================================
+  typedef struct packed {
+    logic [1:0]  kind;
+    logic [7:0]  token;
+    logic [5:0]  expert;
+    logic [7:0]  block;
+    logic [1:0]  epoch;
+    logic [31:0] seed;
+    logic [7:0]  flavor;
+  } request_t;
+
+  // ==========================================================================
+  // Shared hash
+  // ==========================================================================
+  function automatic logic [31:0] mix32(input logic [31:0] value);
+    logic [31:0] x;
+    x = value;
+    x = x ^ (x >> 16);
+    x = x * 32'h7FEB_352D;
+    x = x ^ (x >> 15);
+    x = x * 32'h846C_A68B;
+    x = x ^ (x >> 16);
+    return x;
+  endfunction
+
+  function automatic logic [255:0] raw_beat(input logic [31:0] seed, input logic [1:0] kind,
+                                            input logic [31:0] index, input int beat);
+    logic [31:0]  key;
+    logic [255:0] data;
+    key = mix32(seed ^ {2'b00, kind, 28'd0});
+    key = mix32(key ^ index);
+    key = mix32(key ^ 32'(beat));
+    for (int w = 0; w < 8; w++) begin
+      data[32*w +: 32] = mix32(key ^ 32'(w));
+    end
+    return data;
+  endfunction
+
+  function automatic logic [7:0] no_nan(input logic [7:0] value);
+    return (value[6:0] == 7'h7F) ? (value ^ 8'h01) : value;
+  endfunction
+
+  // ==========================================================================
+  // Beats of each kind
+  // ==========================================================================
+  function automatic logic [255:0] act_beat(input logic [31:0] seed, input logic [7:0] flavor,
+                                            input logic [7:0] token, input int beat);
+    logic [255:0] data;
+    logic [7:0]   value;
+    data = raw_beat(seed, KIND_TOKEN, 32'(token), beat);
+    for (int i = 0; i < 32; i++) begin
+      value = data[8*i +: 8];
+      if (flavor == FLAVOR_SPECIAL) begin
+        case (token[1:0])
+          2'd0:    value = value & 8'h80;
+          2'd1:    value = value & 8'h87;
+          2'd2:    value = value;
+          default: value = no_nan(value);
+        endcase
+      end else begin
+        value = no_nan(value);
+      end
+      data[8*i +: 8] = value;
+    end
+    return data;
+  endfunction
+
+  function automatic logic [255:0] codebook_beat(input logic [31:0] seed, input logic [7:0] flavor,
+                                                 input logic [5:0] expert, input int beat);
+    logic [255:0] data;
+    logic [7:0]   entry;
+    data = raw_beat(seed, KIND_CODEBOOK, 32'(expert), beat);
+    entry = beat[7:0];
+    for (int i = 0; i < 32; i++) begin
+      if (flavor == FLAVOR_SPECIAL && entry < 8'd16) begin
+        data[8*i +: 8] = data[8*i +: 8] & 8'h87;
+      end else begin
+        data[8*i +: 8] = no_nan(data[8*i +: 8]);
+      end
+    end
+
+    // NaN weight for the first input position of entry 255
+    if (flavor == FLAVOR_SPECIAL && entry == 8'd255) begin
+      for (int i = 0; i < 32; i += 4) begin
+        data[8*i +: 8] = 8'h7F;
+      end
+    end
+    return data;
+  endfunction
+
+  function automatic logic [255:0] code_beat(input logic [31:0] seed, input logic [7:0] flavor,
+                                             input logic [5:0] expert, input logic [7:0] block,
+                                             input int beat);
+    logic [255:0] data;
+    data = raw_beat(seed, KIND_CODES, {18'd0, expert, block}, beat);
+    if (flavor == FLAVOR_SPECIAL) begin
+      for (int i = 0; i < 32; i++) begin
+        data[8*i +: 8] = 8'(data[8*i +: 8] % 8'd255);
+      end
+
+      // entry 255 only at step 0 of lane 0 in block 0
+      if (block == 8'd0 && beat[7:0] == 8'd0) begin
+        data[7:0]     = 8'd255;
+        data[135:128] = 8'd255;
+      end
+    end
+    return data;
+  endfunction
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+  logic clk     = 1'b0;
+  logic apb_clk = 1'b0;
+  real  period_ns;
+
+  initial begin : core_clock
+    real high_ns;
+    real low_ns;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.7407;
+    end
+    high_ns = $floor(period_ns * 500.0) / 1000.0;
+    low_ns  = period_ns - high_ns;
+    forever begin
+      #(low_ns) clk = 1'b1;
+      #(high_ns) clk = 1'b0;
+    end
+  end
+
+  // Offset so that the two clocks seldom share an edge
+  initial begin : bus_clock
+    #1.234;
+    forever begin
+      apb_clk = 1'b1;
+      #(APB_PERIOD_NS / 2.0);
+      apb_clk = 1'b0;
+      #(APB_PERIOD_NS / 2.0);
+    end
+  end
+
+  // ==========================================================================
+  // Engine
+  // ==========================================================================
+  logic         rst_n     = 1'b0;
+  logic         apb_rst_n = 1'b0;
+
+  logic         route_valid = 1'b0;
+  logic         route_ready;
+  logic [63:0]  route_data  = '0;
+  logic         route_last  = 1'b0;
+
+  logic         gather_valid;
+  logic         gather_ready = 1'b0;
+  logic [31:0]  gather_data;
+
+  logic         act_valid = 1'b0;
+  logic         act_ready;
+  logic [255:0] act_data  = '0;
+  logic [1:0]   act_epoch = '0;
+
+  logic         weight_valid  = 1'b0;
+  logic         weight_ready;
+  logic [255:0] weight_data   = '0;
+  logic         weight_kind   = 1'b0;
+  logic [5:0]   weight_expert = '0;
+  logic [7:0]   weight_block  = '0;
+  logic [1:0]   weight_epoch  = '0;
+
+  logic         result_valid;
+  logic         result_ready = 1'b0;
+  logic [255:0] result_data;
+  logic [23:0]  result_tag;
+
+  logic         apb_sel    = 1'b0;
+  logic         apb_enable = 1'b0;
+  logic         apb_write  = 1'b0;
+  logic [11:0]  apb_addr   = '0;
+  logic [31:0]  apb_wdata  = '0;
+  logic [31:0]  apb_rdata;
+  logic         apb_ready;
+  logic         apb_slverr;
+
+  logic         scan_en = 1'b0;
+  logic [36:0]  scan_in = '0;
+  logic [36:0]  scan_out;
+
+  mme_engine dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .apb_clk       (apb_clk),
+    .apb_rst_n     (apb_rst_n),
+    .route_valid   (route_valid),
+    .route_ready   (route_ready),
+    .route_data    (route_data),
+    .route_last    (route_last),
+    .gather_valid  (gather_valid),
+    .gather_ready  (gather_ready),
+    .gather_data   (gather_data),
+    .act_valid     (act_valid),
+    .act_ready     (act_ready),
+    .act_data      (act_data),
+    .act_epoch     (act_epoch),
+    .weight_valid  (weight_valid),
+    .weight_ready  (weight_ready),
+    .weight_data   (weight_data),
+    .weight_kind   (weight_kind),
+    .weight_expert (weight_expert),
+    .weight_block  (weight_block),
+    .weight_epoch  (weight_epoch),
+    .result_valid  (result_valid),
+    .result_ready  (result_ready),
+    .result_data   (result_data),
+    .result_tag    (result_tag),
+    .apb_sel       (apb_sel),
+    .apb_enable    (apb_enable),
+    .apb_write     (apb_write),
+    .apb_addr      (apb_addr),
+    .apb_wdata     (apb_wdata),
+    .apb_rdata     (apb_rdata),
+    .apb_ready     (apb_ready),
+    .apb_slverr    (apb_slverr),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // ==========================================================================
+  // Run state
+  // ==========================================================================
+  string  test_name;
+  int     run_seed;
+  longint cycle         = 0;
+  longint last_activity = 0;
+  longint start_cycle   = 0;
+  int     error_count   = 0;
+  logic   powered       = 1'b0;
+
+  task automatic fail(input string message);
+    error_count++;
+    $display("[%0t] MISMATCH %s", $time, message);
+    if (error_count >= MAX_ERRORS) begin
+      finish_run();
+    end
+  endtask
+
+  task automatic finish_run();
+    $display("FIGURE cycles %0d", cycle - start_cycle);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d mismatches in test=%s", error_count, test_name);
+    end
+    $finish;
+  endtask
+
+  // Separate generator per port keeps the traffic of one port independent
+  // of how often the others draw.
+  logic [31:0] random_state [5];
+
+  function automatic logic chance(int port, int percent);
+    random_state[port] = mix32(random_state[port] + 32'h9E37_79B9);
+    return int'(random_state[port] % 32'd100) < percent;
+  endfunction
+
+  // port behaviour
+  int   route_gap_percent    = 0;
+  int   gather_stall_percent = 0;
+  int   act_gap_percent      = 0;
+  int   weight_gap_percent   = 0;
+  int   result_stall_percent = 0;
+  logic result_hold          = 1'b0;
+
+  // one corrupted weight beat
+  logic inject_enable  = 1'b0;
+  int   inject_request = 0;
+  int   inject_beat    = 0;
+
+  // ==========================================================================
+  // Vectors
+  // ==========================================================================
+  logic [127:0] batch_words  [MAX_BATCHES];
+  logic [64:0]  route_words  [MAX_ROUTES];
+  logic [31:0]  gather_words [MAX_GATHERS];
+  logic [279:0] result_words [MAX_RESULTS];
+
+  int batch_count;
+  int route_offset  [MAX_BATCHES];
+  int gather_offset [MAX_BATCHES];
+  int result_offset [MAX_BATCHES];
+
+  function automatic logic [31:0] batch_seed(int b);       return batch_words[b][31:0];        endfunction
+  function automatic logic [7:0]  batch_flavor(int b);     return batch_words[b][39:32];       endfunction
+  function automatic logic [7:0]  batch_blocks_m1(int b);  return batch_words[b][47:40];       endfunction
+  function automatic int          batch_records(int b);    return int'(batch_words[b][63:48]); endfunction
+  function automatic int          batch_gathers(int b);    return int'(batch_words[b][79:64]); endfunction
+  function automatic int          batch_results(int b);    return int'(batch_words[b][95:80]); endfunction
+  function automatic int          batch_rows(int b);       return int'(batch_words[b][111:96]); endfunction
+  function automatic logic        batch_err_dup(int b);    return batch_words[b][112];         endfunction
+  function automatic logic        batch_err_expert(int b); return batch_words[b][113];         endfunction
+
+  task automatic load_vectors();
+    string prefix;
+    prefix = {"tests/cases/", test_name};
+    foreach (batch_words[b]) batch_words[b] = '0;
+    $readmemh({prefix, ".batches.hex"}, batch_words);
+    $readmemh({prefix, ".routes.hex"},  route_words);
+    $readmemh({prefix, ".gathers.hex"}, gather_words);
+    $readmemh({prefix, ".results.hex"}, result_words);
+
+    batch_count = 0;
+    while (batch_count < MAX_BATCHES && batch_words[batch_count][31:0] != 32'd0) begin
+      if (batch_count == 0) begin
+        route_offset[0]  = 0;
+        gather_offset[0] = 0;
+        result_offset[0] = 0;
+      end else begin
+        route_offset[batch_count]  = route_offset[batch_count-1]  + batch_records(batch_count-1);
+        gather_offset[batch_count] = gather_offset[batch_count-1] + batch_gathers(batch_count-1);
+        result_offset[batch_count] = result_offset[batch_count-1] + batch_results(batch_count-1);
+      end
+      batch_count++;
+    end
+    if (batch_count == 0) begin
+      fail($sformatf("no vectors for test %s", test_name));
+      finish_run();
+    end
+  endtask
+
+  // ==========================================================================
+  // Scoreboard
+  // ==========================================================================
+  int          route_next   = 0;
+  int          route_stop   = 0;
+  int          gather_index = 0;
+  int          gather_end   = 0;
+  int          result_index = 0;
+  int          result_end   = 0;
+  logic [31:0] data_seed    = 32'd1;
+  logic [7:0]  data_flavor  = FLAVOR_NORMAL;
+
+  request_t    act_queue    [$];
+  request_t    weight_queue [$];
+  int          act_beat_index     = 0;
+  int          weight_beat_index  = 0;
+  int          weight_request_count = 0;
+
+  logic [1:0]  epoch_expected = 2'd1;
+  logic        flush_owed     = 1'b0;
+
+  longint      result_cycle [MAX_RESULTS];
+  longint      first_result_cycle;
+  longint      last_result_cycle;
+  logic        result_started = 1'b0;
+
+  // ==========================================================================
+  // Route records
+  // ==========================================================================
+  always @(posedge clk) begin
+    if (route_valid && route_ready) begin
+      route_next++;
+      last_activity = cycle;
+    end
+    if (route_next >= route_stop) begin
+      route_valid <= 1'b0;
+    end else if (!route_valid || route_ready) begin
+      if (chance(PORT_ROUTE, route_gap_percent)) begin
+        route_valid <= 1'b0;
+      end else begin
+        route_valid <= 1'b1;
+        route_data  <= route_words[route_next][63:0];
+        route_last  <= route_words[route_next][64];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Gather requests
+  // ==========================================================================
+  task automatic check_gather(input logic [31:0] word);
+    logic [31:0] expected;
+    if (word[23:22] != epoch_expected) begin
+      fail($sformatf("gather request %0d: epoch %0d, expected %0d", gather_index, word[23:22], epoch_expected));
+    end
+    if (gather_index >= gather_end) begin
+      fail($sformatf("gather request %0d: %08h beyond the %0d expected", gather_index, word, gather_end));
+      return;
+    end
+
+    // every field but the epoch, unused ones zero
+    expected = gather_words[gather_index];
+    if ({word[31:24], word[21:0]} != {expected[31:24], expected[21:0]}) begin
+      fail($sformatf("gather request %0d: %08h (kind %0d token %0d expert %0d block %0d), expected %08h (kind %0d token %0d expert %0d block %0d)",
+                     gather_index, word, word[31:30], word[7:0], word[13:8], word[21:14],
+                     expected | {8'd0, epoch_expected, 22'd0}, expected[31:30], expected[7:0],
+                     expected[13:8], expected[21:14]));
+    end
+  endtask
+
+  always @(posedge clk) begin
+    request_t request;
+    if (gather_valid === 1'b1 && gather_ready) begin
+      check_gather(gather_data);
+      request.kind   = gather_data[31:30];
+      request.token  = gather_data[7:0];
+      request.expert = gather_data[13:8];
+      request.block  = gather_data[21:14];
+      request.epoch  = gather_data[23:22];
+      request.seed   = data_seed;
+      request.flavor = data_flavor;
+      if (request.kind == KIND_TOKEN) begin
+        act_queue.push_back(request);
+      end else begin
+        weight_queue.push_back(request);
+      end
+      gather_index++;
+      last_activity = cycle;
+    end
+    gather_ready <= !chance(PORT_GATHER, gather_stall_percent);
+  end
+
+  // ==========================================================================
+  // Activation beats
+  // ==========================================================================
+  always @(posedge clk) begin
+    if (flush_owed) begin
+      act_queue.delete();
+      act_beat_index = 0;
+      act_valid <= 1'b0;
+    end else begin
+      if (act_valid && act_ready) begin
+        act_beat_index++;
+        if (act_beat_index == ACT_BEATS) begin
+          void'(act_queue.pop_front());
+          act_beat_index = 0;
+        end
+        last_activity = cycle;
+      end
+      if (!act_valid || act_ready) begin
+        if (act_queue.size() > 0 && !chance(PORT_ACT, act_gap_percent)) begin
+          act_valid <= 1'b1;
+          act_data  <= act_beat(act_queue[0].seed, act_queue[0].flavor, act_queue[0].token, act_beat_index);
+          act_epoch <= act_queue[0].epoch;
+        end else begin
+          act_valid <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Weight beats
+  // ==========================================================================
+  always @(posedge clk) begin
+    request_t head;
+    logic     corrupt;
+    if (flush_owed) begin
+      weight_queue.delete();
+      weight_beat_index = 0;
+      weight_valid <= 1'b0;
+    end else begin
+      if (weight_valid && weight_ready) begin
+        weight_beat_index++;
+        if (weight_beat_index == WEIGHT_BEATS) begin
+          void'(weight_queue.pop_front());
+          weight_beat_index = 0;
+          weight_request_count++;
+        end
+        last_activity = cycle;
+      end
+      if (!weight_valid || weight_ready) begin
+        if (weight_queue.size() > 0 && !chance(PORT_WEIGHT, weight_gap_percent)) begin
+          head    = weight_queue[0];
+          corrupt = inject_enable && weight_request_count == inject_request
+                    && weight_beat_index == inject_beat;
+          weight_valid  <= 1'b1;
+          weight_kind   <= head.kind == KIND_CODES;
+          weight_expert <= head.expert ^ {5'd0, corrupt};
+          weight_block  <= head.kind == KIND_CODES ? head.block : 8'd0;
+          weight_epoch  <= head.epoch;
+          if (head.kind == KIND_CODES) begin
+            weight_data <= code_beat(head.seed, head.flavor, head.expert, head.block, weight_beat_index);
+          end else begin
+            weight_data <= codebook_beat(head.seed, head.flavor, head.expert, weight_beat_index);
+          end
+        end else begin
+          weight_valid <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Result beats
+  // ==========================================================================
+  task automatic check_result(input logic [255:0] data, input logic [23:0] tag);
+    logic [255:0] expected_data;
+    logic [23:0]  expected_tag;
+    string        lanes;
+    if (result_index >= result_end) begin
+      fail($sformatf("result beat %0d: tag %06h beyond the %0d expected", result_index, tag, result_end));
+      return;
+    end
+    expected_data = result_words[result_index][255:0];
+    expected_tag  = result_words[result_index][279:256];
+    if (tag != expected_tag) begin
+      fail($sformatf("result beat %0d: tag %06h (token %0d slot %0d block %0d expert %0d half %0d), expected %06h (token %0d slot %0d block %0d expert %0d half %0d)",
+                     result_index, tag, tag[8:1], tag[9], tag[17:10], tag[23:18], tag[0],
+                     expected_tag, expected_tag[8:1], expected_tag[9], expected_tag[17:10],
+                     expected_tag[23:18], expected_tag[0]));
+    end
+    if (data != expected_data) begin
+      lanes = "";
+      for (int j = 0; j < 16; j++) begin
+        if (data[16*j +: 16] != expected_data[16*j +: 16]) begin
+          lanes = {lanes, $sformatf(" ch%0d %04h/%04h", 16*expected_tag[0] + j,
+                                    data[16*j +: 16], expected_data[16*j +: 16])};
+        end
+      end
+      fail($sformatf("result beat %0d (tag %06h) got/expected:%s", result_index, expected_tag, lanes));
+    end
+  endtask
+
+  always @(posedge clk) begin
+    if (result_valid === 1'b1 && result_ready) begin
+      check_result(result_data, result_tag);
+      if (!result_started) begin
+        first_result_cycle = cycle;
+        result_started     = 1'b1;
+      end
+      last_result_cycle = cycle;
+      if (result_index < MAX_RESULTS) begin
+        result_cycle[result_index] = cycle;
+      end
+      result_index++;
+      last_activity = cycle;
+    end
+    result_ready <= !result_hold && !chance(PORT_RESULT, result_stall_percent);
+  end
+
+  // ==========================================================================
+  // Reset rules and watchdog
+  // ==========================================================================
+  int   core_low_cycles  = 0;
+  int   core_high_cycles = 0;
+  int   apb_low_cycles   = 0;
+  logic core_reported    = 1'b0;
+  logic apb_reported     = 1'b0;
+
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+
+    if (!rst_n) begin
+      core_low_cycles++;
+      core_high_cycles = 0;
+    end else begin
+      if (core_low_cycles > 0) begin
+        core_reported = 1'b0;
+      end
+      core_low_cycles = 0;
+      core_high_cycles++;
+    end
+
+    // quiet from the fourth edge into a core reset until the tiles are out
+    if (powered && !core_reported) begin
+      if (core_low_cycles > RESET_GRACE || (rst_n && core_high_cycles <= RELEASE_QUIET)) begin
+        if (route_ready === 1'b1 || act_ready === 1'b1 || weight_ready === 1'b1) begin
+          fail($sformatf("ready high %0d cycles %s core reset (route %b act %b weight %b)",
+                         rst_n ? core_high_cycles : core_low_cycles,
+                         rst_n ? "after releasing" : "into",
+                         route_ready, act_ready, weight_ready));
+          core_reported = 1'b1;
+        end
+      end
+      if (core_low_cycles > RESET_GRACE && (gather_valid === 1'b1 || result_valid === 1'b1)) begin
+        fail($sformatf("valid high %0d cycles into core reset (gather %b result %b)",
+                       core_low_cycles, gather_valid, result_valid));
+        core_reported = 1'b1;
+      end
+    end
+
+    if (cycle - last_activity > longint'(IDLE_LIMIT)) begin
+      fail($sformatf("no transfer for %0d cycles (requests %0d/%0d, results %0d/%0d, records %0d/%0d)",
+                     IDLE_LIMIT, gather_index, gather_end, result_index, result_end,
+                     route_next, route_stop));
+      finish_run();
+    end
+  end
+
+  always @(posedge apb_clk) begin
+    if (!apb_rst_n) begin
+      apb_low_cycles++;
+    end else begin
+      apb_low_cycles = 0;
+      apb_reported   = 1'b0;
+    end
+    if (powered && !apb_reported) begin
+      if (apb_low_cycles > APB_GRACE && apb_ready === 1'b1) begin
+        fail($sformatf("apb_ready high %0d cycles into APB reset", apb_low_cycles));
+        apb_reported = 1'b1;
+      end
+      if (apb_ready === 1'b1 && !(apb_sel && apb_enable)) begin
+        fail($sformatf("apb_ready high outside an access cycle (sel %b enable %b)", apb_sel, apb_enable));
+        apb_reported = 1'b1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // APB master
+  // ==========================================================================
+  realtime apb_free_time     = 0.0;
+  realtime apb_complete_time = 0.0;
+  realtime apb_release_time  = 0.0;
+  realtime core_release_time = 0.0;
+
+  function automatic int wait_bound(input logic write, input logic [11:0] addr);
+    if ((write && addr == ADDR_ERR_CLEAR) || (!write && addr == ADDR_BATCHES)) begin
+      return CROSSING_WAITS;
+    end
+    return 0;
+  endfunction
+
+  // The master drives and samples on the falling edge, half a cycle away
+  // from the edge on which the engine samples, so no update order between
+  // initial blocks and the engine's registers matters. An access that meets
+  // an APB reset, or starts while its release is still in the synchronizer,
+  // stays pending, and its wait states are not bounded.
+  task automatic apb_access(input  logic        write,
+                            input  logic [11:0] addr,
+                            input  logic [31:0] wdata,
+                            input  logic        at_this_edge,
+                            output logic [31:0] rdata,
+                            output logic        slverr,
+                            output int          waits,
+                            output logic        timed_out);
+    logic met_reset;
+    if (!at_this_edge && $realtime != apb_free_time) begin
+      @(negedge apb_clk);
+    end
+    apb_sel    = 1'b1;
+    apb_enable = 1'b0;
+    apb_write  = write;
+    apb_addr   = addr;
+    apb_wdata  = wdata;
+    met_reset  = !apb_rst_n || $realtime < apb_release_time + APB_PERIOD_NS * APB_GRACE;
+    @(negedge apb_clk);
+    apb_enable = 1'b1;
+    waits      = 0;
+    timed_out  = 1'b0;
+    rdata      = '0;
+    slverr     = 1'b0;
+
+    forever begin
+      met_reset = met_reset || !apb_rst_n;
+      if (apb_ready === 1'b1) begin
+        rdata  = apb_rdata;
+        slverr = apb_slverr;
+        break;
+      end
+      @(negedge apb_clk);
+      waits++;
+      if (waits > APB_WAIT_LIMIT) begin
+        fail($sformatf("APB access to %03h never completes", addr));
+        timed_out = 1'b1;
+        break;
+      end
+    end
+
+    if (!timed_out) begin
+      if (!met_reset && waits > wait_bound(write, addr)) begin
+        fail($sformatf("APB %s %03h took %0d wait states, at most %0d allowed",
+                       write ? "write" : "read", addr, waits, wait_bound(write, addr)));
+      end
+      if ((write || slverr) && rdata != 32'd0) begin
+        fail($sformatf("APB %s %03h returned data %08h with slverr %b",
+                       write ? "write" : "read", addr, rdata, slverr));
+      end
+      last_activity = cycle;
+    end
+
+    // the access completes on the rising edge between the two falling ones
+    @(negedge apb_clk);
+    apb_complete_time = $realtime;
+    apb_free_time     = $realtime;
+    apb_sel           = 1'b0;
+    apb_enable        = 1'b0;
+  endtask
+
+  task automatic apb_read(input logic [11:0] addr, output logic [31:0] rdata, output logic slverr);
+    int   waits;
+    logic timed_out;
+    apb_access(1'b0, addr, 32'd0, 1'b0, rdata, slverr, waits, timed_out);
+  endtask
+
+  task automatic expect_read(input logic [11:0] addr, input logic [31:0] value,
+                             input logic [31:0] mask, input logic slverr_expected);
+    logic [31:0] rdata;
+    logic        slverr;
+    apb_read(addr, rdata, slverr);
+    if (slverr !== slverr_expected || (rdata & mask) !== (value & mask)) begin
+      fail($sformatf("APB read %03h: data %08h slverr %b, expected %08h (mask %08h) slverr %b",
+                     addr, rdata, slverr, value, mask, slverr_expected));
+    end
+  endtask
+
+  task automatic expect_write(input logic [11:0] addr, input logic [31:0] value,
+                              input logic slverr_expected);
+    logic [31:0] rdata;
+    logic        slverr;
+    int          waits;
+    logic        timed_out;
+    apb_access(1'b1, addr, value, 1'b0, rdata, slverr, waits, timed_out);
+    if (slverr !== slverr_expected) begin
+      fail($sformatf("APB write %03h <= %08h: slverr %b, expected %b", addr, value, slverr, slverr_expected));
+    end
+  endtask
+
+  // ==========================================================================
+  // Engine control
+  // ==========================================================================
+  logic [31:0] ctrl_value   = 32'd0;
+  int          batches_done = 0;
+
+  task automatic configure(input logic [7:0] blocks_m1);
+    logic [31:0] value;
+    value = {16'd0, blocks_m1, 7'd0, 1'b1};
+    if (value != ctrl_value) begin
+      expect_write(ADDR_CTRL, value, 1'b0);
+      ctrl_value = value;
+      repeat (CONFIG_SETTLE) @(negedge apb_clk);
+    end
+  endtask
+
+  task automatic settle_status();
+    repeat (STATUS_SETTLE) @(negedge apb_clk);
+  endtask
+
+  task automatic expect_status(input logic [31:0] mask, input logic [31:0] value);
+    expect_read(ADDR_STATUS, value, mask, 1'b0);
+  endtask
+
+  // An ERR_CLEAR write completes only once the flags read clear.
+  task automatic check_errors(input logic err_dup, input logic err_expert, input logic err_weight);
+    logic [31:0] errors;
+    errors = 32'(err_dup) << STATUS_ERR_DUP | 32'(err_expert) << STATUS_ERR_EXPERT
+             | 32'(err_weight) << STATUS_ERR_WEIGHT;
+    expect_status(32'h0000_0700, errors);
+    if (errors != 32'd0) begin
+      expect_write(ADDR_ERR_CLEAR, errors, 1'b0);
+      expect_status(32'h0000_0700, 32'd0);
+    end
+  endtask
+
+  task automatic check_batches(input int expected);
+    expect_read(ADDR_BATCHES, 32'(expected), 32'hFFFF_FFFF, 1'b0);
+  endtask
+
+  // ==========================================================================
+  // Batches
+  // ==========================================================================
+  task automatic start_batch(input int b);
+    configure(batch_blocks_m1(b));
+    offer_batch(b);
+  endtask
+
+  task automatic offer_batch(input int b);
+    @(negedge clk);
+    if (gather_index != gather_offset[b] || result_index != result_offset[b]) begin
+      fail($sformatf("batch %0d starts with %0d requests and %0d results seen, expected %0d and %0d",
+                     b, gather_index, result_index, gather_offset[b], result_offset[b]));
+      gather_index = gather_offset[b];
+      result_index = result_offset[b];
+    end
+    data_seed      = batch_seed(b);
+    data_flavor    = batch_flavor(b);
+    gather_end     = gather_offset[b] + batch_gathers(b);
+    result_end     = result_offset[b] + batch_results(b);
+    result_started = 1'b0;
+    route_next     = route_offset[b];
+    route_stop     = route_offset[b] + batch_records(b);
+    last_activity  = cycle;
+  endtask
+
+  task automatic wait_first_result();
+    while (!result_started) begin
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic wait_batch();
+    while (result_index < result_end || gather_index < gather_end || route_next < route_stop) begin
+      @(negedge clk);
+    end
+    repeat (8) @(negedge clk);
+    if (act_queue.size() != 0 || weight_queue.size() != 0) begin
+      fail($sformatf("batch done with %0d token rows and %0d weight requests unanswered",
+                     act_queue.size(), weight_queue.size()));
+    end
+  endtask
+
+  task automatic finish_batch(input int b, input logic err_weight);
+    batches_done++;
+    settle_status();
+    expect_status(32'd1 << STATUS_BUSY, 32'd0);
+    check_errors(batch_err_dup(b), batch_err_expert(b), err_weight);
+    check_batches(batches_done);
+  endtask
+
+  task automatic run_batch(input int b, input logic err_weight);
+    start_batch(b);
+    if (batch_rows(b) > 1) begin
+      wait_first_result();
+      expect_status(32'd1 << STATUS_BUSY, 32'd1 << STATUS_BUSY);
+    end
+    wait_batch();
+    finish_batch(b, err_weight);
+  endtask
+
+  // Requests already queued stay queued, so their beats are still offered
+  // under the old epoch.
+  task automatic abandon_batch(input int next);
+    @(negedge clk);
+    route_stop   = route_next;
+    gather_index = gather_offset[next];
+    gather_end   = gather_offset[next];
+    result_index = result_offset[next];
+    result_end   = result_offset[next];
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+  task automatic power_up();
+    rst_n     = 1'b0;
+    apb_rst_n = 1'b0;
+    #(RESET_NS);
+    @(negedge apb_clk);
+    rst_n     = 1'b1;
+    apb_rst_n = 1'b1;
+    core_release_time = $realtime;
+    apb_release_time  = $realtime;
+    @(negedge clk);
+    powered     = 1'b1;
+    start_cycle = cycle;
+  endtask
+
+  task automatic core_reset();
+    @(negedge clk);
+    rst_n = 1'b0;
+    #(RESET_NS);
+    @(negedge clk);
+    rst_n = 1'b1;
+    core_release_time = $realtime;
+    epoch_expected    = epoch_expected + 2'd1;
+    batches_done      = 0;
+  endtask
+
+  task automatic apb_reset();
+    @(negedge apb_clk);
+    apb_rst_n = 1'b0;
+    repeat (8) @(negedge apb_clk);
+    apb_rst_n = 1'b1;
+    apb_release_time = $realtime;
+    ctrl_value       = 32'd0;
+  endtask
+
+  // Asserted at any point of apb_clk, for sweeps in clk steps
+  task automatic apb_reset_now();
+    apb_rst_n = 1'b0;
+    #(RESET_NS);
+    apb_rst_n = 1'b1;
+    apb_release_time = $realtime;
+    ctrl_value       = 32'd0;
+  endtask
+
+  // The epoch restarts at 1, the value of the requests before the reset,
+  // so every beat still owed is dropped instead of delivered.
+  task automatic both_reset();
+    rst_n     = 1'b0;
+    apb_rst_n = 1'b0;
+    fork
+      #(RESET_NS);
+      begin
+        @(negedge clk);
+        flush_owed = 1'b1;
+        @(negedge clk);
+        flush_owed = 1'b0;
+      end
+    join
+    rst_n     = 1'b1;
+    apb_rst_n = 1'b1;
+    core_release_time = $realtime;
+    apb_release_time  = $realtime;
+    epoch_expected    = 2'd1;
+    ctrl_value        = 32'd0;
+    batches_done      = 0;
+  endtask
+
+  // The core runs within 12 apb_clk cycles of the release and STATUS shows
+  // it within 4 more.
+  task automatic wait_core_running();
+    while ($realtime < core_release_time + APB_PERIOD_NS * (CORE_START + STATUS_SETTLE)) begin
+      @(negedge apb_clk);
+    end
+    expect_status(32'd1 << STATUS_CORE_RESET, 32'd0);
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+  // Only rows whose results leave after those of the first row count.
+  task automatic run_workload();
+    longint cycles;
+    longint rows;
+    longint tokens;
+    run_batch(0, 1'b0);
+    cycles = last_result_cycle - first_result_cycle;
+    rows   = longint'(batch_rows(0)) - 1;
+    tokens = longint'(batch_results(0)) / 2 - 2;
+    $display("FIGURE lane_occupancy_permille %0d", 1000 * STEPS * rows / cycles);
+    $display("FIGURE macs_per_cycle %0d", MACS_PER_TOKEN_BLOCK * tokens / cycles);
+    if (1000 * STEPS * rows < longint'(MIN_OCCUPANCY) * cycles) begin
+      fail($sformatf("lane occupancy %0d per mille, at least %0d required",
+                     1000 * STEPS * rows / cycles, MIN_OCCUPANCY));
+    end
+  endtask
+
+  task automatic run_backpressure();
+    route_gap_percent    = 30;
+    gather_stall_percent = 30;
+    act_gap_percent      = 30;
+    weight_gap_percent   = 30;
+    result_stall_percent = 30;
+    run_batch(0, 1'b0);
+  endtask
+
+  task automatic run_all_batches();
+    for (int b = 0; b < batch_count; b++) begin
+      run_batch(b, 1'b0);
+    end
+  endtask
+
+  // The second batch's configuration is written while the first is open.
+  task automatic run_groups();
+    start_batch(0);
+    wait_first_result();
+    configure(batch_blocks_m1(1));
+    wait_batch();
+    finish_batch(0, 1'b0);
+    check_small_group_rate();
+    run_batch(1, 1'b0);
+  endtask
+
+  task automatic run_weights();
+    inject_enable  = 1'b1;
+    inject_request = 2;
+    inject_beat    = 100;
+    run_batch(0, 1'b1);
+  endtask
+
+  // Results held back for 34 rows overflow the staging, so the broadcast
+  // must stop, whatever step it is at.
+  task automatic run_stalls();
+    result_hold = 1'b1;
+    start_batch(0);
+    while (result_valid !== 1'b1) begin
+      @(negedge clk);
+    end
+    repeat (34 * STEPS) @(negedge clk);
+    result_hold          = 1'b0;
+    result_stall_percent = 20;
+    wait_batch();
+    finish_batch(0, 1'b0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Rate of the one-token group
+  // --------------------------------------------------------------------------
+  // The first batch of the groups case runs expert 10 (3 tokens), expert 13
+  // (1 token) and expert 14 (2 tokens) over two blocks. A row leaves a fixed
+  // time after it starts, so the spacing of first result beats is the
+  // spacing of row starts.
+  function automatic longint first_beat_cycle(input int b, input logic [5:0] expert, input logic [7:0] block);
+    for (int i = result_offset[b]; i < result_offset[b] + batch_results(b); i++) begin
+      if (result_words[i][279:274] == expert && result_words[i][273:266] == block) begin
+        return result_cycle[i];
+      end
+    end
+    return 0;
+  endfunction
+
+  task automatic check_small_group_rate();
+    longint single_block0;
+    longint single_block1;
+    longint next_group;
+    longint block_bound;
+    longint group_bound;
+    single_block0 = first_beat_cycle(0, 6'd13, 8'd0);
+    single_block1 = first_beat_cycle(0, 6'd13, 8'd1);
+    next_group    = first_beat_cycle(0, 6'd14, 8'd0);
+    block_bound   = STEPS + MEMORY_LATENCY + ENGINE_RELOAD;
+    group_bound   = 3 * STEPS + MEMORY_LATENCY + ENGINE_RELOAD;
+    $display("one-token group: block 1 starts %0d cycles after block 0 (bound %0d), next group %0d cycles after it (bound %0d)",
+             single_block1 - single_block0, block_bound, next_group - single_block0, group_bound);
+    if (single_block1 - single_block0 > block_bound) begin
+      fail($sformatf("one-token group: block 1 starts %0d cycles after block 0, bound %0d",
+                     single_block1 - single_block0, block_bound));
+    end
+    if (next_group - single_block0 > group_bound) begin
+      fail($sformatf("group after the one-token group starts %0d cycles after it, bound %0d",
+                     next_group - single_block0, group_bound));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // APB register map
+  // --------------------------------------------------------------------------
+  task automatic run_apb();
+    logic [31:0] rdata;
+    logic        slverr;
+    int          waits;
+    logic        timed_out;
+
+    // reset values
+    expect_read(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, 1'b0);
+    expect_read(ADDR_CTRL, 32'd0, 32'hFFFF_FFFF, 1'b0);
+    expect_read(ADDR_STATUS, 32'd0, 32'hFFFF_FFFF, 1'b0);
+    expect_read(ADDR_BATCHES, 32'd0, 32'hFFFF_FFFF, 1'b0);
+
+    // CTRL fields
+    expect_write(ADDR_CTRL, 32'hFFFF_FFFF, 1'b0);
+    expect_read(ADDR_CTRL, 32'h0000_FF01, 32'hFFFF_FFFF, 1'b0);
+    expect_write(ADDR_CTRL, 32'h0000_0300, 1'b0);
+    expect_read(ADDR_CTRL, 32'h0000_0300, 32'hFFFF_FFFF, 1'b0);
+    ctrl_value = 32'h0000_0300;
+
+    // error responses, without effect
+    expect_write(ADDR_ID, 32'h1234_5678, 1'b1);
+    expect_write(ADDR_STATUS, 32'hFFFF_FFFF, 1'b1);
+    expect_write(ADDR_BATCHES, 32'h0000_0001, 1'b1);
+    expect_read(ADDR_ERR_CLEAR, 32'd0, 32'hFFFF_FFFF, 1'b1);
+    expect_read(12'h014, 32'd0, 32'hFFFF_FFFF, 1'b1);
+    expect_read(12'h100, 32'd0, 32'hFFFF_FFFF, 1'b1);
+    expect_read(12'hFFC, 32'd0, 32'hFFFF_FFFF, 1'b1);
+    expect_read(12'h002, 32'd0, 32'hFFFF_FFFF, 1'b1);
+    expect_write(12'h005, 32'h0000_FF01, 1'b1);
+    expect_write(12'h018, 32'h0000_0001, 1'b1);
+    expect_read(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, 1'b0);
+    expect_read(ADDR_CTRL, 32'h0000_0300, 32'hFFFF_FFFF, 1'b0);
+
+    // a batch with a repeated token and an expert out of range
+    start_batch(0);
+    wait_first_result();
+    expect_status(32'h0000_0701, 32'h0000_0301);
+    wait_batch();
+    batches_done++;
+    settle_status();
+    expect_status(32'hFFFF_FFFF, 32'h0000_0300);
+
+    // ERR_CLEAR one flag at a time
+    expect_write(ADDR_ERR_CLEAR, 32'd1 << STATUS_ERR_WEIGHT, 1'b0);
+    expect_status(32'hFFFF_FFFF, 32'h0000_0300);
+    expect_write(ADDR_ERR_CLEAR, 32'd1 << STATUS_ERR_DUP, 1'b0);
+    expect_status(32'hFFFF_FFFF, 32'h0000_0200);
+    expect_write(ADDR_ERR_CLEAR, 32'hFFFF_F8FF | 32'd1 << STATUS_ERR_EXPERT, 1'b0);
+    expect_status(32'hFFFF_FFFF, 32'h0000_0000);
+
+    // counter behind wait states
+    apb_access(1'b0, ADDR_BATCHES, 32'd0, 1'b0, rdata, slverr, waits, timed_out);
+    $display("BATCHES read in %0d wait states", waits);
+    if (slverr || rdata != 32'd1) begin
+      fail($sformatf("BATCHES read %08h slverr %b, expected 1", rdata, slverr));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Core reset
+  // --------------------------------------------------------------------------
+  task automatic run_reset_core();
+    logic [31:0] rdata;
+    logic        slverr;
+    int          waits;
+    logic        timed_out;
+
+    // in mid-traffic, STATUS read inside it and the first cycle after it
+    start_batch(0);
+    wait_first_result();
+    repeat (300) @(negedge clk);
+    fork
+      core_reset();
+      begin
+        #(RESET_NS / 2.0);
+        expect_status(32'hFFFF_FFFF, 32'd1 << STATUS_CORE_RESET);
+      end
+    join
+    fork
+      begin
+        apb_access(1'b0, ADDR_STATUS, 32'd0, 1'b0, rdata, slverr, waits, timed_out);
+        if (slverr || (rdata != (32'd1 << STATUS_CORE_RESET) && rdata != 32'd0)) begin
+          fail($sformatf("STATUS in the first cycle after core reset: %08h slverr %b", rdata, slverr));
+        end
+        wait_core_running();
+      end
+      begin
+        abandon_batch(1);
+        offer_batch(1);
+      end
+    join
+    wait_batch();
+    finish_batch(1, 1'b0);
+
+    // accesses that the core would answer, inside a reset
+    access_in_core_reset(1'b0, ADDR_BATCHES, 32'd0, 1'b1);
+    access_in_core_reset(1'b1, ADDR_ERR_CLEAR, 32'h0000_0700, 1'b1);
+    access_in_core_reset(1'b1, ADDR_CTRL, ctrl_value, 1'b0);
+    access_in_core_reset(1'b0, ADDR_ID, 32'd0, 1'b0);
+
+    // reset in each cycle of accesses that cross to the core
+    sweep_core_reset(1'b0, ADDR_BATCHES, 32'd0);
+    sweep_core_reset(1'b1, ADDR_ERR_CLEAR, 32'h0000_0700);
+    sweep_core_reset(1'b1, ADDR_CTRL, 32'd0);
+
+    // configuration kept and resent
+    run_batch(2, 1'b0);
+  endtask
+
+  task automatic access_in_core_reset(input logic write, input logic [11:0] addr,
+                                      input logic [31:0] wdata, input logic slverr_expected);
+    logic [31:0] rdata;
+    logic        slverr;
+    int          waits;
+    logic        timed_out;
+    fork
+      core_reset();
+      begin
+        #(RESET_NS / 2.0);
+        apb_access(write, addr, wdata, 1'b0, rdata, slverr, waits, timed_out);
+        if (slverr !== slverr_expected) begin
+          fail($sformatf("APB %s %03h in core reset: slverr %b, expected %b",
+                         write ? "write" : "read", addr, slverr, slverr_expected));
+        end
+        if (addr == ADDR_ID && rdata != ID_VALUE) begin
+          fail($sformatf("ID in core reset reads %08h", rdata));
+        end
+      end
+    join
+    wait_core_running();
+  endtask
+
+  task automatic sweep_core_reset(input logic write, input logic [11:0] addr, input logic [31:0] wdata);
+    logic [31:0] rdata;
+    logic        slverr;
+    int          waits;
+    logic        timed_out;
+    logic [31:0] value;
+    logic [31:0] final_ctrl;
+    int          count_before;
+    final_ctrl = ctrl_value;
+    for (int offset = 0; offset <= SWEEP_SPAN; offset += 2) begin
+      value = wdata;
+      if (addr == ADDR_CTRL) begin
+        value = (offset + 2 > SWEEP_SPAN) ? final_ctrl : {16'd0, 8'((offset / 2) % 2), 7'd0, 1'b1};
+      end
+      count_before = batches_done;
+
+      @(negedge apb_clk);
+      fork
+        apb_access(write, addr, value, 1'b1, rdata, slverr, waits, timed_out);
+        begin
+          repeat (offset) @(negedge clk);
+          core_reset();
+        end
+      join
+
+      if (addr == ADDR_CTRL && slverr) begin
+        fail($sformatf("CTRL write answered slverr with a core reset %0d cycles in", offset));
+      end
+      if (addr == ADDR_BATCHES && !slverr && rdata != 32'(count_before) && rdata != 32'd0) begin
+        fail($sformatf("BATCHES read %0d with a core reset %0d cycles in, expected %0d or 0",
+                       rdata, offset, count_before));
+      end
+      if (addr == ADDR_CTRL) begin
+        ctrl_value = value;
+        expect_read(ADDR_CTRL, value, 32'hFFFF_FFFF, 1'b0);
+      end
+      wait_core_running();
+    end
+    check_batches(0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // APB reset
+  // --------------------------------------------------------------------------
+  task automatic run_reset_apb();
+    logic [31:0] rdata;
+    logic        slverr;
+    int          waits;
+    logic        timed_out;
+
+    // in mid-traffic, first access right at the release
+    start_batch(0);
+    wait_first_result();
+    repeat (300) @(negedge clk);
+    apb_reset();
+    apb_access(1'b0, ADDR_STATUS, 32'd0, 1'b1, rdata, slverr, waits, timed_out);
+    if (slverr || (rdata & 32'h8000_0701) != 32'h0000_0301) begin
+      fail($sformatf("STATUS in the first cycle after APB reset: %08h slverr %b, expected busy and both flags",
+                     rdata, slverr));
+    end
+    expect_read(ADDR_CTRL, 32'd0, 32'hFFFF_FFFF, 1'b0);
+
+    // the open batch completes, core state kept
+    wait_batch();
+    batches_done++;
+    settle_status();
+    expect_status(32'hFFFF_FFFF, 32'h0000_0300);
+    check_batches(batches_done);
+
+    // no batch opens before CTRL is written again
+    offer_batch(1);
+    repeat (2 * CONFIG_SETTLE) @(negedge apb_clk);
+    if (route_next != route_offset[1]) begin
+      fail($sformatf("%0d records accepted with CTRL cleared by the APB reset", route_next - route_offset[1]));
+    end
+    abandon_batch(1);
+
+    // reset in each cycle of accesses that cross to the core
+    sweep_apb_reset(1'b0, ADDR_BATCHES, 32'd0);
+    sweep_apb_reset(1'b1, ADDR_ERR_CLEAR, 32'd1 << STATUS_ERR_WEIGHT);
+    sweep_apb_reset(1'b1, ADDR_CTRL, 32'h0000_0101);
+
+    check_errors(1'b1, 1'b1, 1'b0);
+    run_batch(1, 1'b0);
+    run_batch(2, 1'b0);
+  endtask
+
+  // Flags set before the sweep must survive every APB reset.
+  task automatic sweep_apb_reset(input logic write, input logic [11:0] addr, input logic [31:0] wdata);
+    logic [31:0] rdata;
+    logic        slverr;
+    int          waits;
+    logic        timed_out;
+    logic [31:0] ctrl_after;
+    for (int offset = 0; offset <= SWEEP_SPAN; offset += 2) begin
+      @(negedge apb_clk);
+      fork
+        apb_access(write, addr, wdata, 1'b1, rdata, slverr, waits, timed_out);
+        begin
+          repeat (offset) @(negedge clk);
+          apb_reset_now();
+        end
+      join
+
+      if (slverr) begin
+        fail($sformatf("APB %s %03h answered slverr with an APB reset %0d cycles in",
+                       write ? "write" : "read", addr, offset));
+      end
+      if (addr == ADDR_BATCHES && rdata != 32'(batches_done)) begin
+        fail($sformatf("BATCHES read %0d with an APB reset %0d cycles in, expected %0d",
+                       rdata, offset, batches_done));
+      end
+      ctrl_after = (addr == ADDR_CTRL && apb_complete_time > apb_release_time) ? wdata : 32'd0;
+      ctrl_value = ctrl_after;
+      while ($realtime < apb_release_time + APB_PERIOD_NS * STATUS_SETTLE) begin
+        @(negedge apb_clk);
+      end
+      expect_read(ADDR_CTRL, ctrl_after, 32'hFFFF_FFFF, 1'b0);
+      expect_status(32'hFFFF_FFFF, 32'h0000_0300);
+      check_batches(batches_done);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Both resets
+  // --------------------------------------------------------------------------
+  task automatic run_reset_both();
+    logic [31:0] rdata;
+    logic        slverr;
+    int          waits;
+    logic        timed_out;
+
+    // in mid-traffic, first access right at the release
+    start_batch(0);
+    wait_first_result();
+    repeat (300) @(negedge clk);
+    @(negedge apb_clk);
+    both_reset();
+    fork
+      begin
+        apb_access(1'b0, ADDR_STATUS, 32'd0, 1'b1, rdata, slverr, waits, timed_out);
+        if (slverr || (rdata != (32'd1 << STATUS_CORE_RESET) && rdata != 32'd0)) begin
+          fail($sformatf("STATUS in the first cycle after both resets: %08h slverr %b", rdata, slverr));
+        end
+        wait_core_running();
+      end
+      abandon_batch(1);
+    join
+    expect_read(ADDR_CTRL, 32'd0, 32'hFFFF_FFFF, 1'b0);
+    check_batches(0);
+    run_batch(1, 1'b0);
+
+    // both resets in each cycle of accesses that cross to the core
+    sweep_both_reset(1'b0, ADDR_BATCHES, 32'd0);
+    sweep_both_reset(1'b1, ADDR_CTRL, 32'h0000_0101);
+    run_batch(2, 1'b0);
+  endtask
+
+  task automatic sweep_both_reset(input logic write, input logic [11:0] addr, input logic [31:0] wdata);
+    logic [31:0] rdata;
+    logic        slverr;
+    int          waits;
+    logic        timed_out;
+    logic [31:0] ctrl_after;
+    int          count_before;
+    for (int offset = 0; offset <= SWEEP_SPAN; offset += 4) begin
+      count_before = batches_done;
+      @(negedge apb_clk);
+      fork
+        apb_access(write, addr, wdata, 1'b1, rdata, slverr, waits, timed_out);
+        begin
+          repeat (offset) @(negedge clk);
+          both_reset();
+        end
+      join
+
+      if (addr == ADDR_CTRL && slverr) begin
+        fail($sformatf("CTRL write answered slverr with both resets %0d cycles in", offset));
+      end
+      if (addr == ADDR_BATCHES && !slverr && rdata != 32'(count_before) && rdata != 32'd0) begin
+        fail($sformatf("BATCHES read %0d with both resets %0d cycles in, expected %0d or 0",
+                       rdata, offset, count_before));
+      end
+      ctrl_after = (addr == ADDR_CTRL && apb_complete_time > apb_release_time) ? wdata : 32'd0;
+      ctrl_value = ctrl_after;
+      wait_core_running();
+      expect_read(ADDR_CTRL, ctrl_after, 32'hFFFF_FFFF, 1'b0);
+      expect_status(32'hFFFF_FFFF, 32'd0);
+      check_batches(0);
+    end
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+  initial begin : main
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", run_seed)) begin
+      run_seed = 1;
+    end
+    for (int port = 0; port < 5; port++) begin
+      random_state[port] = mix32(32'(run_seed) ^ (32'(port) << 24));
+    end
+    load_vectors();
+    $display("test=%s seed=%0d period_ns=%0.4f batches=%0d", test_name, run_seed, period_ns, batch_count);
+
+    power_up();
+    wait_core_running();
+    case (test_name)
+      "workload":     run_workload();
+      "backpressure": run_backpressure();
+      "regroup":      run_all_batches();
+      "groups":       run_groups();
+      "weights":      run_weights();
+      "reload":       run_all_batches();
+      "stalls":       run_stalls();
+      "special":      run_all_batches();
+      "reset_core":   run_reset_core();
+      "reset_apb":    run_reset_apb();
+      "reset_both":   run_reset_both();
+      "apb":          run_apb();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+    repeat (16) @(negedge clk);
+    finish_run();
+  end
+
+endmodule
