@@ -1110,11 +1110,13 @@ module mme_tb;
     expect_read(ADDR_CTRL, 32'h0000_0300, 32'hFFFF_FFFF, 1'b0);
     ctrl_value = 32'h0000_0300;
 
+    // a read of the write-only ERR_CLEAR returns 0 without error
+    expect_read(ADDR_ERR_CLEAR, 32'd0, 32'hFFFF_FFFF, 1'b0);
+
     // error responses, without effect
     expect_write(ADDR_ID, 32'h1234_5678, 1'b1);
     expect_write(ADDR_STATUS, 32'hFFFF_FFFF, 1'b1);
     expect_write(ADDR_BATCHES, 32'h0000_0001, 1'b1);
-    expect_read(ADDR_ERR_CLEAR, 32'd0, 32'hFFFF_FFFF, 1'b1);
     expect_read(12'h014, 32'd0, 32'hFFFF_FFFF, 1'b1);
     expect_read(12'h100, 32'd0, 32'hFFFF_FFFF, 1'b1);
     expect_read(12'hFFC, 32'd0, 32'hFFFF_FFFF, 1'b1);
