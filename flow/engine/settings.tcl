@@ -1,0 +1,178 @@
+# ==============================================================================
+# settings.tcl : engine layout settings by stage
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------------------
+set level           engine
+set design          mme_engine
+set build           build/engine
+set netlist         [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$build/synth.v"}]
+set sdc             [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/engine_func.sdc"}]
+set threads         8
+
+# ------------------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------------------
+set platform        [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
+set tech_lef        $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs       [list \
+    $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_masters   {fakeram7_256x256 fakeram7_256x32 fakeram7_64x256}
+set macro_lefs      [lmap master $macro_masters {expr {"$platform/lef/$master.lef"}}]
+lappend macro_lefs  build/tile/mme_tile.lef
+
+# Cell views come first, since the first Liberty file read sets the units.
+set slow_liberty    {}
+set typical_liberty {}
+set fast_liberty    {}
+foreach vt {RVT LVT SLVT} {
+    foreach {group stamp} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+        lappend slow_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_$stamp.lib.gz
+        lappend typical_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_TT_nldm_$stamp.lib.gz
+        lappend fast_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_FF_nldm_$stamp.lib.gz
+    }
+    lappend slow_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+    lappend typical_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_TT_nldm_220123.lib
+    lappend fast_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
+}
+foreach master $macro_masters {
+    lappend slow_liberty $platform/lib/NLDM/$master.lib
+    lappend typical_liberty $platform/lib/NLDM/$master.lib
+    lappend fast_liberty $platform/lib/NLDM/$master.lib
+}
+lappend slow_liberty build/tile/mme_tile_slow.lib
+lappend typical_liberty build/tile/mme_tile_typical.lib
+lappend fast_liberty build/tile/mme_tile_fast.lib
+set rc_script       $platform/setRC.tcl
+set dont_use        {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN*}
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+# Tile rows step by a multiple of 0.192 um, the common pitch of the M4 and M6
+# tracks, so the tile pins stay on the engine's tracks. That leaves a channel
+# of 9.84 um between rows.
+set site            asap7sc7p5t
+set core_margin     1.08
+set row_pitch       171.84
+set row_base        1.152
+set spine_gap       5.0
+set tile_master     mme_tile
+set tile_index      {u_tile_([0-9]+)$}
+
+# Bank block, west to east: outer column, pin channel, inner column, centre
+# channel, inner column, pin channel, outer column.
+set spine_strip     8.1
+set pin_channel     8.1
+set centre_channel  20.0
+set bank_master     fakeram7_256x256
+set bank_index      {g_macro\[([0-9]+)\]}
+set bank_row_gap    4.032
+set list_master     fakeram7_256x32
+set staging_master  fakeram7_64x256
+set macro_grid      {0.054 0.048}
+set macro_halo      {1.08 5.0}
+
+# Broadcast stations stand in the centre channel on the line given: the
+# middle of the bank block, a row's centre line, or the gap between two rows.
+set station_height  8.64
+set stations {
+    {u_bcast_head\.}          head
+    {g_bcast_trunk\[0\]\.}    gap_0_1
+    {g_bcast_trunk\[1\]\.}    gap_2_3
+    {g_bcast_row\[0\]\.}      row_0
+    {g_bcast_row\[1\]\.}      row_1
+    {g_bcast_row\[2\]\.}      row_2
+    {g_bcast_row\[3\]\.}      row_3
+}
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+# Every engine pin is on M5 along the spine's part of the north edge, grouped
+# by the north-band block that registers it, with clk at the middle. Scan
+# ports of the west tiles go to the west end and those of the east tiles to
+# the east end.
+set pin_layer       M5
+set pin_depth       0.216
+set pins_west       {apb_clk apb_rst_n apb_* route_* gather_* act_*}
+set pins_middle     {scan_in[32] scan_in[33] scan_in[34] scan_in[35] scan_in[36] scan_en clk rst_n
+                     scan_out[32] scan_out[33] scan_out[34] scan_out[35] scan_out[36]}
+set pins_east       {weight_* result_*}
+set middle_pitch    0.384
+set pin_gap         2.0
+
+# ------------------------------------------------------------------------------
+# Routing layers
+# ------------------------------------------------------------------------------
+set limit_layer     M7
+# Every third M7 track from the west edge belongs to the chip's NoC.
+set min_layer       M2
+set max_layer       M7
+set min_clock_layer M4
+set max_clock_layer M6
+set noc_layer       M7
+set noc_track_step  3
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+set rail_width      0.018
+set strap5_width    0.12
+set strap5_spacing  0.072
+set strap5_pitch    5.4
+set strap6_width    0.288
+set strap6_spacing  0.096
+set strap6_pitch    5.4
+set sram_halo       {0.54 0 0.54 0}
+set sram_strap_pitch 3.6
+set sram_strap_offset 1.2
+# M7 straps are one track wide and sit on engine tracks only. Their pitch is
+# a whole number of three-track groups, so each stays clear of the NoC.
+set strap7_width    0.032
+set strap7_pitch    5.76
+set strap8_width    1.6
+set strap8_spacing  1.6
+set strap8_pitch    10.8
+set strap9_width    1.6
+set strap9_spacing  1.6
+set strap9_pitch    21.6
+set pin_layer_power M9
+set cut_pitch_67    0.078
+set cut_pitch_78    0.078
+set cut_pitch_89    0.114
+
+# ------------------------------------------------------------------------------
+# Taps
+# ------------------------------------------------------------------------------
+set tap_master      TAPCELL_ASAP7_75t_R
+set tap_distance    25
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+# Tile chains pass through scan_in[4k+c] and scan_out[4k+c] in the netlist.
+set scan_enable     scan_en
+set scan_chains     {{clk 32} {clk 33} {clk 34} {clk 35} {apb_clk 36}}
+set scan_band       10.8
+# Registers of a synchronizer wrapper are named stage[i]
+set sync_stage      {^(.*\.stage)\[([0-9]+)\]}
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+set place_density   0.45
+set place_seed      1
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+set slew_margin     20
+set cap_margin      20
+set setup_margin    0.0
+set max_fanout      24
+set max_utilization 0.75

@@ -1,0 +1,94 @@
+# ==============================================================================
+# layout.mk : layout stages from floorplan to placement
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Settings
+# ------------------------------------------------------------------------------
+PNR             ?= $(error PNR is not set, tools/tools.mk defines it)
+OPENROAD        ?= openroad
+PLATFORM_DIR    ?= $(FLOW_HOME)/platforms/asap7
+export PLATFORM_DIR
+
+LAYOUT_NETLIST_tile   ?= build/tile/synth.v
+LAYOUT_NETLIST_engine ?= build/engine/synth.v
+LAYOUT_SDC_tile       ?= constraints/tile_func.sdc
+LAYOUT_SDC_engine     ?= constraints/engine_func.sdc
+
+TILE_VIEWS := build/tile/mme_tile.lef build/tile/mme_tile_slow.lib build/tile/mme_tile_typical.lib build/tile/mme_tile_fast.lib
+
+# One stage: level, script, log name. The level's settings pick the inputs.
+define layout_stage
+LEVEL=$(1) NETLIST=$(LAYOUT_NETLIST_$(1)) SDC=$(LAYOUT_SDC_$(1)) \
+	    $(PNR) -exit -no_splash -log build/$(1)/$(3).log $(2) > /dev/null
+endef
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+build/tile/2_1_floorplan.odb: $(LAYOUT_NETLIST_tile) $(LAYOUT_SDC_tile) flow/floorplan_tile.tcl flow/tile/settings.tcl
+	@mkdir -p $(@D)
+	$(call layout_stage,tile,flow/floorplan_tile.tcl,2_1_floorplan)
+
+build/engine/2_1_floorplan.odb: $(LAYOUT_NETLIST_engine) $(LAYOUT_SDC_engine) $(TILE_VIEWS) flow/floorplan_engine.tcl flow/engine/settings.tcl
+	@mkdir -p $(@D)
+	$(call layout_stage,engine,flow/floorplan_engine.tcl,2_1_floorplan)
+
+build/%/2_2_pdn.odb: build/%/2_1_floorplan.odb flow/pdn_%.tcl
+	$(call layout_stage,$*,flow/pdn_$*.tcl,2_2_pdn)
+
+build/%/2_floorplan.odb: build/%/2_2_pdn.odb flow/scan_swap.tcl
+	$(call layout_stage,$*,flow/scan_swap.tcl,2_3_scan_swap)
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+build/%/3_1_stitch.odb: build/%/2_floorplan.odb flow/scan_stitch.tcl
+	$(call layout_stage,$*,flow/scan_stitch.tcl,3_1_stitch)
+
+build/%/3_2_global.odb: build/%/3_1_stitch.odb flow/place.tcl
+	$(call layout_stage,$*,flow/place.tcl,3_2_global)
+
+build/%/3_place.odb build/%/3_place.def: build/%/3_2_global.odb flow/repair.tcl
+	$(call layout_stage,$*,flow/repair.tcl,3_3_repair)
+
+PICTURE_RESOLUTION_tile   ?= 0.1
+PICTURE_RESOLUTION_engine ?= 0.2
+
+build/%/place.png: build/%/3_place.def flow/picture.tcl
+	LEVEL=$* DEF=$< PICTURE=$@ RESOLUTION=$(PICTURE_RESOLUTION_$*) QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -exit -no_splash flow/picture.tcl > build/$*/picture.log 2>&1
+
+# ------------------------------------------------------------------------------
+# Tile views for the engine
+# ------------------------------------------------------------------------------
+# Each corner is written in a session of its own, so that the fast view does
+# not take the slow clock-to-output.
+build/tile/mme_tile.lef build/tile/mme_tile_slow.lib &: build/tile/3_place.odb flow/abstract.tcl
+	CORNER=slow $(call layout_stage,tile,flow/abstract.tcl,4_abstract_slow)
+
+build/tile/mme_tile_typical.lib: build/tile/3_place.odb flow/abstract.tcl
+	CORNER=typical $(call layout_stage,tile,flow/abstract.tcl,4_abstract_typical)
+
+build/tile/mme_tile_fast.lib: build/tile/3_place.odb flow/abstract.tcl
+	CORNER=fast $(call layout_stage,tile,flow/abstract.tcl,4_abstract_fast)
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+build/%/floorplan_check.rpt: build/%/3_place.odb scripts/check_floorplan.tcl flow/%/settings.tcl
+	LEVEL=$* REPORT=$@ $(PNR) -exit -no_splash -log build/$*/floorplan_check.log scripts/check_floorplan.tcl > /dev/null
+
+# ------------------------------------------------------------------------------
+# Targets
+# ------------------------------------------------------------------------------
+.PHONY: floorplan-tile floorplan-engine place-tile place-engine views-tile check-floorplan
+
+floorplan-tile:   build/tile/2_floorplan.odb
+floorplan-engine: build/engine/2_floorplan.odb
+place-tile:       build/tile/3_place.odb build/tile/place.png
+place-engine:     build/engine/3_place.odb build/engine/place.png
+views-tile:       $(TILE_VIEWS)
+check-floorplan:  build/tile/floorplan_check.rpt build/engine/floorplan_check.rpt
+
+.SECONDARY:
