@@ -52,10 +52,11 @@ The reset signals inside the engine are listed below.
 =====================  ===========  =============================================================
 Signal                 Domain       Source and reach
 =====================  ===========  =============================================================
-``core_rst``           ``clk``      ``rst_n`` synchronized, active high, spine core logic
-``tile_rst_n``         ``clk``      registered copy of the core reset, through the stations to
-                                    the ``rst_n`` pin of each tile, at most 8 cycles to the
-                                    farthest tile
+``core_rst``           ``clk``      ``rst_n`` synchronized and registered, active high, spine
+                                    core logic, 3 cycles after the pin
+``tile_rst_n``         ``clk``      copy of ``core_rst``, active low, through S1, S2 and S3 to
+                                    the ``rst_n`` pin of each tile, where it is registered once
+                                    more, so every tile follows ``core_rst`` by 4 cycles
 APB reset              ``apb_clk``  ``apb_rst_n`` synchronized, APB registers
 core reset copy        ``apb_clk``  ``rst_n`` synchronized, clears the APB ends of the crossings
                                     and answers STATUS and errors during a core reset
@@ -90,7 +91,8 @@ Configuration (CTRL)      to ``clk``       9-bit word held stable, four-phase re
                                            acknowledge through two-flop synchronizers, sent after
                                            every write and again after either reset ends
 ERR_CLEAR                 to ``clk``       one toggle per error bit, echoed back so that the write
-                                           completes when the clear has taken effect
+                                           completes when the clear has taken effect, the echo
+                                           following the toggle also during a core reset
 ``busy``, error flags     to ``apb_clk``   two-flop synchronizer per bit
 BATCHES                   to ``apb_clk``   16-bit snapshot of the counter, held stable, four-phase
                                            request and acknowledge

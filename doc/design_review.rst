@@ -4,8 +4,9 @@ Ettringite-MME design review
 
 The plan was reviewed against the requirements before any design work, and a
 second review followed the changes to resets, crossings and the NoC tracks.
-Each finding below is stated with its failing case, its severity, the fix or
-the reason for none, and the testbench run or flow run that covers it.
+Changes to the architecture made during the RTL design are listed in
+section 3. Each entry below is stated with its failing case, its severity, the
+fix or the reason for none, and the testbench run or flow run that covers it.
 Testbench runs are named by their ``test`` argument. The flow runs are
 placement, flat timing, the scan shift simulation and the four-state
 simulation.
@@ -247,3 +248,33 @@ The findings of the second review are listed below.
      - CTRL is sent again after either reset ends and applied at the next
        batch start. Readies stay low after a core reset until it arrives.
      - ``test=reset_core``, ``test=reset_apb``
+
+3. Design changes
+=================
+
+The changes to the architecture that were made during the RTL design are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The plan scaled each result and rounded it to BF16 before the staging
+       write. The eight tiles deliver their results in the same cycle, so
+       that needs eight BF16 scalers. In trial synthesis the scatter came to
+       18,192 cells and missed the clock by an estimated 89 ps.
+     - serious
+     - Results are staged as FP32, token A in the low SRAM and token B in
+       the high one, with the row descriptor in the spare words 56 to 63.
+       One scaler of three stages scales each value on readout, about one
+       beat every 22 cycles and a row in about 90, against 1,024 cycles a
+       row (Ettringite-MME specification, section 3.7). The scatter came to
+       3,561 cells in trial synthesis.
+     - ``test=special`` (scaling rules), ``test=backpressure`` (result port
+       held not ready), ``test=workload`` (rate)

@@ -118,9 +118,10 @@ East strip                  8           297 to 305
 ==========================  ==========  ==================  ================
 
 The strips along the tiles hold the taps and repeaters toward the tile pins.
-The pin channels hold the read selection of the banks and the write
-registers. The centre channel holds the broadcast stations and the vertical
-trunks.
+The pin channels hold the lane selection of the bank reads and the buffers of
+the write bus. The centre channel holds the broadcast stations, the row and
+trunk stations of the load and result buses, the write and address registers
+of the banks, which serve both pin channels, and the vertical trunks.
 
 3.2 Bands
 ---------
@@ -162,7 +163,8 @@ stations, and each beat feeds the west and the east tile of one row in the
 same cycle. The eight 32-bit result buses run back to the scatter in the
 north band, and the activation write bus (256 bits) runs from the north band
 into the bank block. Long vertical runs use M7 and M5, and row taps to the
-tiles use M4 and M6. The bus plan records each segment of these buses.
+tiles use M4 and M6. The stations and segments of these buses are planned in
+Ettringite-MME bus plan.
 
 3.4 Ports
 ---------

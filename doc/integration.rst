@@ -23,7 +23,7 @@ Liberty                  timing model at the slow, typical and fast corners
 Netlist                  gate-level netlist of the engine and the tile
 SPEF                     extracted parasitics of the engine and the tile
 SDC                      constraints of the ``func`` and ``shift`` modes
-Bus plan                 stations, layers, repeaters and slack of each top-level bus
+Bus plan                 Ettringite-MME bus plan, with the figures of the routed engine
 =======================  ==============================================================
 
 The figures of the timing model rest on SRAM views that are typical only and
@@ -91,8 +91,10 @@ request order and copies the epoch of the request into ``act_epoch`` or
 ``weight_epoch`` of each beat. Across a core reset it can deliver or drop the
 beats that it still owes, because the engine accepts and discards beats of an
 old epoch. Owed beats must be gone before the fourth core reset release after
-their request. The peak rate needs each request answered within 960 cycles
-and one beat per cycle after that (Ettringite-MME specification, section 5).
+their request, and must be dropped when both resets are active together,
+since that clears the epoch (Ettringite-MME interface, section 8). The peak
+rate needs each request answered within 960 cycles and one beat per cycle
+after that (Ettringite-MME specification, section 5).
 
 7. Power
 ========

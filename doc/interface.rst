@@ -319,6 +319,9 @@ answers to requests issued before a core reset from answers to later ones.
   the owed beats or drop them. They must be delivered or dropped before the
   fourth core reset release after the request, because the epoch then
   returns to the value of the request.
+* Beats owed when both resets are active together must be dropped, because
+  the epoch is cleared then and can return to the value of their request at
+  the next release.
 
 9. APB registers
 ================
@@ -336,8 +339,9 @@ response has no effect.
 
 Accesses to ID, CTRL and STATUS, a read of ERR_CLEAR, and accesses that
 receive an error response when they start, complete in the first access
-cycle. A write to ERR_CLEAR and a read of BATCHES take at most 6
-wait states. No access completes while the APB reset is active in the
+cycle. A write to ERR_CLEAR and a read of BATCHES take at most 6 wait
+states. For a read of BATCHES this includes the wait for the handshake of
+the previous read to end. No access completes while the APB reset is active in the
 ``apb_clk`` domain.
 
 9.2 Register map
@@ -437,7 +441,8 @@ Change in the core, seen in STATUS            4 cycles after the change
 ERR_CLEAR write                               completes once the flag is clear in STATUS, so a STATUS read
                                               that follows sees it clear unless the error occurred again
 BATCHES read                                  the count lies between its values at the start and at the end
-                                              of the access
+                                              of the access. A batch that completes in the cycle of the
+                                              snapshot is counted by the next read
 ============================================  =============================================================
 
 11. Resets
@@ -449,35 +454,43 @@ BATCHES read                                  the count lies between its values 
 ``rst_n`` resets the ``clk`` domain of the spine and, through the stations,
 the tiles. It clears the regroup, the sequencer, the banks and buffers (their
 contents remain but are treated as empty), the scatter, the port registers,
-the applied configuration, the error flags, ``busy``, the batch counter and
-the ``clk`` end of each crossing. The APB side sees the core in reset and
-clears the APB end. The core reset keeps CTRL and the rest
-of the ``apb_clk`` domain, and keeps the epoch, which it increments on
-release.
+the applied configuration (to 0), the error flags, ``busy``, the batch
+counter and the ``clk`` end of each crossing. The APB side sees the core in
+reset and clears the APB end. The core reset keeps CTRL, which is sent to the
+core again after the release, and the rest of the ``apb_clk`` domain. It also
+keeps the epoch, which it increments on release (section 8).
 
-While the core reset is active, ``gather_valid`` and ``result_valid`` are low,
-and a request or result beat that had not transferred is withdrawn and not
-sent. ``route_ready``, ``act_ready`` and ``weight_ready`` are low. The batch in
-progress is abandoned and is not counted in BATCHES.
+The synchronized core reset (``core_rst``) rises 3 ``clk`` cycles after
+``rst_n`` falls, and an extra cycle can occur in the synchronizer. From then
+on ``act_ready`` and ``weight_ready`` are low, and from the next cycle
+``route_ready``, ``gather_valid`` and ``result_valid`` are low as well. A
+request or result beat that had not transferred is withdrawn and not sent.
+The batch in progress is abandoned and is not counted in BATCHES.
 
-After the release, ``route_ready``, ``act_ready`` and ``weight_ready`` stay
-low and the sequencer stays idle until the release has reached the farthest
-tile (8 ``clk`` cycles after the synchronized release) and the configuration
-has been received again from the APB side. Both conditions are met within 12
-``apb_clk`` cycles after ``rst_n`` rises, provided the APB domain is out of
-reset. From the first cycle in which a ready is high, a beat is taken
-normally, also by the tiles of rows 0 and 3.
+``core_rst`` falls 3 ``clk`` cycles after ``rst_n`` rises, again with a
+possible extra cycle. After that, ``route_ready``, ``act_ready`` and
+``weight_ready`` stay low and the sequencer stays idle for at least 8
+``clk`` cycles, which covers the release of the farthest tile (4 cycles after
+``core_rst``), and until the configuration has been received again from the
+APB side. Both conditions are met within 12 ``apb_clk`` cycles after
+``rst_n`` rises, provided the APB domain is out of reset. The configuration
+arrives about 40 to 60 ns after ``rst_n`` rises, since the APB side first has
+to see the release. When both resets were active, the readies wait for both
+releases and then for the configuration. From the first cycle in which a
+ready is high, a beat is taken normally, also by the tiles of rows 0 and 3.
 
 11.2 APB reset
 --------------
 
 ``apb_rst_n`` resets the ``apb_clk`` domain. It sets CTRL to 0, holds
-``apb_ready`` low and clears the APB end of each crossing. The
-core sees the APB reset and clears the core end. An APB reset
-alone keeps all core state, including the applied configuration, the error
-flags, the batch counter and the epoch, and the core finishes the open batch.
-After the release, CTRL (now 0) is sent to the core and applied when no batch
-is open. The engine then accepts no new batch until CTRL is written again.
+``apb_ready`` low and clears the APB end of each crossing. An access that was
+waiting for the core is dropped. The core sees the APB reset and clears the
+core end. An APB reset alone keeps all core state, including the applied
+configuration, the error flags, ``busy``, the batch counter and the epoch,
+and the core finishes the open batch. After the release, CTRL (now 0) is sent
+to the core and applied when no batch is open, so the core receives
+``enable`` = 0 and ``blocks_m1`` = 0. The engine then accepts no new batch
+until CTRL is written again.
 
 11.3 Power-on
 -------------
@@ -498,14 +511,14 @@ reset must cover.
 Step                                             ``rst_n``         ``apb_rst_n``
 ===============================================  ================  ================
 Synchronizer in its own domain                   3 ``clk``         3 ``apb_clk``
-Registered reset to the farthest tile            8 ``clk``
+Registered reset to the farthest tile            4 ``clk``
 Reset taken by the last register                 1 ``clk``         1 ``apb_clk``
 Synchronizer into the other domain               3 ``apb_clk``     3 ``clk``
 Other end of each crossing cleared               1 ``apb_clk``     1 ``clk``
 Longest chain                                    4 ``apb_clk``     4 ``apb_clk``
 ===============================================  ================  ================
 
-The ``clk`` path of the core reset takes 12 cycles (8.9 ns), less than one
+The ``clk`` path of the core reset takes 8 cycles (5.9 ns), less than one
 ``apb_clk`` cycle, so the longest chain in either case is 4 ``apb_clk``
 cycles. The specification doubles it, so that both ends of a handshake that
 was in any cycle of a transfer between the clocks are held clear together
@@ -543,7 +556,8 @@ below. Where the order is free, the table says so.
      - The flag stays set.
    * - Codebook or code load and a read of the same half
      - Cannot occur. The load request is issued only after all eight tiles
-       have reported the last read of the half.
+       have reported the last read of the half. In the tile a load would
+       take the SRAM in that cycle and the read data would be undefined.
    * - Bank fill and a read of the same bank
      - Cannot occur. A bank fills only after the last read of its previous
        group.
@@ -563,12 +577,15 @@ below. Where the order is free, the table says so.
    * - ``gather_valid`` or ``result_valid`` high when the core reset takes
        effect
      - Withdrawn. The port is quiet by the fourth rising ``clk`` edge after
-       ``rst_n`` falls.
+       ``rst_n`` falls, or the fifth when the synchronizer takes an extra
+       cycle.
    * - APB access while the APB reset is active
-     - Not completed (``apb_ready`` low). An access still pending when the
-       synchronized reset releases is then answered normally. The
-       synchronizer takes 2 or 3 ``apb_clk`` cycles, so an access that starts
-       in the first cycle after ``apb_rst_n`` rises waits until then.
+     - Not completed (``apb_ready`` low). An access still open when the
+       synchronized reset releases is taken as a new access in the first
+       cycle after it and answered normally, so an ERR_CLEAR write that was
+       waiting when the reset came can take effect twice. The synchronizer
+       takes 2 or 3 ``apb_clk`` cycles, so an access that starts in the
+       first cycle after ``apb_rst_n`` rises waits until then.
    * - Read of STATUS while the core is in reset
      - Completes normally with read data 0x80000000.
    * - Read of ID or access to CTRL while the core is in reset
@@ -576,8 +593,10 @@ below. Where the order is free, the table says so.
    * - Access to ERR_CLEAR or read of BATCHES while the core is in reset
      - ``apb_slverr``, read data 0, no effect.
    * - ERR_CLEAR write or BATCHES read waiting when the core reset is seen
-     - Completes with ``apb_slverr``, or normally if the core answered
-       first. The order is free.
+     - Completes with ``apb_slverr`` and read data 0. Before the APB side
+       sees the reset (2 or 3 ``apb_clk`` cycles after ``rst_n`` falls), an
+       access that the core has already answered completes normally. The
+       order is free.
    * - APB access in the first 3 ``apb_clk`` cycles after ``rst_n`` rises
      - Answered either as during the core reset or normally. The order is
        free. Later accesses are answered normally.
@@ -631,10 +650,12 @@ result_book_free     out  1      Pulse, the last read of a released codebook hal
 ``bcast_valid`` marks a step, and ``bcast_step`` and the four select and
 release signals belong to that step. A row is steps 0 to 1023 in order, and
 cycles without ``bcast_valid`` can occur between any two steps. The select and
-release signals are constant over the steps of a row, and the tile takes the
-release flags with step 1023. The ``bcast_data`` of a step arrives 3 cycles
-after its ``bcast_valid`` (LEAD = 3) at each station and at the tile pins,
-whatever stalls occur. The token B half is zero for a pair without token B.
+release signals are constant over the steps of a row. The tile takes
+``bcast_code_release`` with step 1020, its last read of the code half, and
+``bcast_book_release`` with step 1023. The ``bcast_data`` of a step arrives
+3 cycles after its ``bcast_valid`` (LEAD = 3) at each station and at the tile
+pins, whatever stalls occur. The token B half is zero for a pair without
+token B.
 
 13.3 Loads
 ----------
@@ -644,7 +665,8 @@ A word with ``load_kind`` = 0 writes entry ``load_addr`` of codebook half
 *j* is the weight for position 4 *s* + *j*). A word with ``load_kind`` = 1
 writes code word ``load_addr`` of code half ``load_sel``, byte 4 *j* + *l*
 being the code of lane *l* at step 4 x ``load_addr`` + *j*. The spine loads a
-half only after the tile has reported the last read of it.
+half only after the tile has reported the last read of it. A load and a read
+of the same half in one cycle are outside this rule (section 12).
 
 13.4 Results and releases
 -------------------------
@@ -652,8 +674,14 @@ half only after the tile has reported the last read of it.
 The tile sends the 2 x ``LANES`` FP32 results of a row, one per cycle with
 ``result_valid`` high, in the order *i* = 0 to 2 x ``LANES`` - 1. Result *i*
 belongs to token *i* div ``LANES`` (A, then B) and lane *i* mod ``LANES``.
-All tiles send them in the same cycles relative to the steps at their pins. For each row that
-carries ``bcast_code_release``, ``result_code_free`` pulses high for one cycle
-after the last read of that code half, and ``result_book_free`` does the same
-for ``bcast_book_release``. While ``rst_n`` is low the outputs are low and the
-inputs are ignored.
+For each row that carries ``bcast_code_release``, ``result_code_free`` pulses
+high for one cycle after the last read of that code half, and
+``result_book_free`` does the same for ``bcast_book_release``. The cycles of
+the results and pulses, counted from the capture of the step at the pins, are
+the same in every tile and are given in Ettringite-MME specification, section
+4.2.
+
+``rst_n`` is registered at the pin, so the reset inside the tile starts and
+ends one cycle after the pin changes. While it is active the inputs are
+ignored and ``result_valid``, ``result_code_free`` and ``result_book_free``
+are held low. ``result_data`` is undefined while ``result_valid`` is low.

@@ -56,6 +56,11 @@ sum 1 with the four-term sum, without an addition. Each later step adds its
 sum to the partial sum of its parity. At the end of the row the result is
 partial sum 0 plus partial sum 1, added by the same rules.
 
+The lane forms the load of steps 0 and 1 as an addition of +0 in the same
+adder. Under the rules below this returns every value that the four-term sum
+can take (+0, a normal number or 0x7FC00000) unchanged, so the result is the
+same as a load.
+
 The FP32 addition follows IEEE 754 round to nearest even, with the rules
 listed below, applied in this order.
 

@@ -118,7 +118,8 @@ request and code halves with each code request. After a core reset the first
 codebook and the first codes go into half 0. A bank is released by the last
 read of the spine, and a code or codebook half by the report of the last read
 from all eight tiles (``result_code_free``, ``result_book_free``), not by the
-issue of that read.
+issue of that read. A tile reads a code half for the last time at step 1020
+of the last row that uses it, and a codebook half at step 1023.
 
 3.4 Activation banks
 --------------------
@@ -141,9 +142,9 @@ of the row, and two release flags that mark the last row to read a code half
 or a codebook half. At the first step of a row it pushes the tokens, slots,
 gates, expert and block of the row to the scatter.
 
-The sequencer issues a step only while the scatter reports room for the
-results of every row in flight plus the new one. A result port held not ready
-therefore stalls the broadcast, also in the middle of a row.
+The sequencer issues a step only while the scatter reports room
+(``row_room``, section 3.7). A result port held not ready therefore stalls
+the broadcast, also in the middle of a row.
 
 3.6 Lanes
 ---------
@@ -160,11 +161,50 @@ eight results of the row onto ``result_data``.
 3.7 Scatter
 -----------
 
-The scatter collects the results of the eight tiles, which arrive aligned,
-multiplies each by the gate of its entry, rounds it to BF16 and writes it to
-one of two 64x256 staging SRAMs. It returns the results by group, block,
-token and half, with a tag that names token, slot, block and expert. A result
-of a missing token B (odd group) is dropped.
+The scatter stages the FP32 results of the tiles and scales them on the way
+out. The eight tiles deliver a row in lockstep, one 256-bit word of eight
+FP32 results a cycle for eight cycles (tile *k* at bits
+[32 *k* + 31 : 32 *k*]). The four words of token A are written to the low
+staging SRAM and the four of token B to the high one, at word
+4 *s* + *l* for row slot *s* and lane *l*. The scatter has 14 row slots,
+used in turn.
+
+At the first step of each row the sequencer pushes the tokens, slots, gates,
+expert and block of the row, which the scatter keeps as a 65-bit row
+descriptor. The descriptor of slot *s* is written to word 56 + (*s* mod 8) of
+the low SRAM for slots 0 to 7 and of the high SRAM for slots 8 to 13. These
+are the spare words that slots 14 and 15 would take. Result writes have
+priority over the descriptor write and over reads, because the tiles cannot
+wait. The descriptor is laid out as follows.
+
+=======  =======  =====================================================
+Bits     Field    Content
+=======  =======  =====================================================
+[7:0]    token_a  Token of bank slot 2 *p*
+[15:8]   token_b  Token of bank slot 2 *p* + 1
+[16]     slot_a   Expert slot of token A
+[17]     slot_b   Expert slot of token B
+[18]     has_b    The pair has a token B
+[24:19]  expert   Expert of the group
+[32:25]  block    Channel block of the row
+[48:33]  gate_a   BF16 gate of token A
+[64:49]  gate_b   BF16 gate of token B
+=======  =======  =====================================================
+
+Rows are read out in the order in which they were pushed. For each row the
+scatter reads the descriptor, then builds each result beat from 16 reads of
+one FP32 value each, which pass through one BF16 scaler of three pipeline
+stages (Ettringite-MME numerics, section 4). The beats of a row leave in the
+order token A half 0, token A half 1, token B half 0, token B half 1, with a
+tag that names token, slot, block and expert. A beat takes about 22 cycles
+and a row about 90, well inside the 1,024 cycles of its broadcast, so one
+scaler keeps up with the tiles. The results of a missing token B (odd group)
+are written but never read.
+
+A row is held from its push until its last beat is taken by the result port
+register. ``row_room`` is high while fewer than 14 rows are held, so a result
+port held not ready stops the sequencer after 14 rows, and the results
+already computed wait in staging.
 
 4. Pipeline
 ===========
@@ -192,34 +232,48 @@ S5     lane operand register           32      in each lane
 No hop is longer than about 200 um, and no register drives more than two
 stations. The step control travels through the same stations and reaches
 each station and tile pin 3 cycles ahead of the activations of the same step
-(LEAD = 3). The bus plan records each segment with its layer, length,
-repeaters and slack from the routed database.
+(LEAD = 3). Each segment, with its layers, length and repeaters, is planned
+in Ettringite-MME bus plan.
 
 4.2 Tile pipeline
 -----------------
 
 The table gives the tile pipeline for one step, counted from edge *k* at which
-the step control is captured in S4.
+the step control is captured in S4. Every step takes the same path, so the
+steps of a row follow each other through it one per cycle, with gaps where
+``bcast_valid`` was low.
 
-======  =====  ================================================================
-Edge    Stage  Action
-======  =====  ================================================================
-*k*     S4     Step control captured at the tile pins
-*k*\+1  C0     Code buffer read at word *s*\[9:2], only when *s*\[1:0] = 0
-*k*\+2  C1     Code word register
-*k*\+3         Codebook read at the entry in byte 4 *s*\[1:0] + *l* of the
-               code word, activations captured in S4
-*k*\+4  C2     Weight register and lane operand register S5
-*k*\+5  C3     Eight exact products
-*k*\+6  C4     Exact four-term sum of each token
-*k*\+7  C5     Rounding to FP32
-*k*\+8  C6     Accumulate, first stage
-*k*\+9  C7     Accumulate, second stage
-======  =====  ================================================================
+==========  ======  ================================================================
+Edge        Stage   Action
+==========  ======  ================================================================
+*k*         S4      Step control captured at the tile pins
+*k*\+1      C0      Code buffer read at word *s*\[9:2], only when *s*\[1:0] = 0
+*k*\+2      C1      Code word register
+*k*\+3              Codebook read at the entry in byte 4 *s*\[1:0] + *l* of the
+                    code word, activations captured in S4
+*k*\+4      C2, S5  Weight register and lane operand register
+*k*\+5      C3      Eight exact products
+*k*\+6      C4      Four-term sum of each token, carry-save register
+*k*\+7      C4      Four-term sum, full sum
+*k*\+8      C5      Rounding, magnitude and leading zeros
+*k*\+9      C5      Rounding, FP32 value
+*k*\+10     C6      Accumulate, first stage
+*k*\+11     C7      Accumulate, second stage, partial sum *s*\[0] written
+*k*\+12             Hold registers take the partial sums after step 1023
+*k*\+16             First result beat in the output register
+==========  ======  ================================================================
 
 The weight register follows the codebook access of 240 ps and the selection
-of the codebook half. The stage split is a starting point, and timing at
-placement decides the final one.
+of the codebook half. The four-term sum and the rounding take two stages
+each, to keep each stage to about 15 to 20 gate levels. The accumulate loop
+spans C6 and C7, and a step reads the partial sum that the step two before
+it wrote.
+
+The 2 x ``LANES`` results of a row leave on consecutive cycles from edge
+*k* + 16 of step 1023, through the combine adder of the tile. The release
+reports are registered at edge *k* + 2 of step 1020 (``result_code_free``)
+and at edge *k* + 4 of step 1023 (``result_book_free``), each one cycle after
+the last read of its half.
 
 5. Throughput
 =============
@@ -307,7 +361,7 @@ Function             Macro                 Level   Count           Wrapper      
 ===================  ====================  ======  ==============  ==================  ========================================
 Regroup lists        fakeram7_256x32       spine   2               mme_sram_256x32     row *t* of list *s*: token *t*, slot *s*
 Activation banks     fakeram7_256x256      spine   16 (2 x 8)      mme_sram_256x256    one group of 16 tokens per bank
-Scatter staging      fakeram7_64x256       spine   2               mme_sram_64x256     result beats, half 0 and half 1
+Scatter staging      fakeram7_64x256       spine   2               mme_sram_64x256     FP32 row results and row descriptors
 Lane codebooks       fakeram7_256x32       tile    8 (64 total)    mme_sram_256x32     two halves of 256 entries per lane
 Code buffers         fakeram_256x128       tile    2 (16 total)    mme_sram_256x128    two halves of 256 code words
 ===================  ====================  ======  ==============  ==================  ========================================
@@ -397,3 +451,10 @@ The input side leaves the tile 268.7 ps (740.7 - 22 - 450) for a buffer, the
 wire to S4 and its setup. The output side leaves the spine 418.7 ps
 (740.7 - 22 - 300) for 190 um of wire, skew and the setup of the station
 register.
+
+Counted from the clock pin of the tile, an output spends an estimated 150 ps
+of clock latency inside the tile before its register launches it, and then
+its clock-to-output. That latency is not part of the output budget, because the
+budgets count from the mean clock arrival at the tile registers. The budgets
+therefore hold in flat timing only when the engine clock tree gives the
+station registers the same arrival as the tile registers.
