@@ -70,11 +70,13 @@ module mme_control_core (
   // ==========================================================================
   // Epoch
   // ==========================================================================
+  // A release while the APB reset is still seen gives 1, so after a reset of
+  // both domains the first requests carry epoch 1 whichever release comes first
   always_ff @(posedge clk) begin
-    if (apb_reset && core_rst) begin
+    if (core_rst && core_reset_n_at_core) begin
+      epoch <= apb_reset ? 2'd1 : epoch + 2'd1;
+    end else if (apb_reset && core_rst) begin
       epoch <= 2'd0;
-    end else if (core_rst && core_reset_n_at_core) begin
-      epoch <= epoch + 2'd1;
     end
   end
 

@@ -474,7 +474,8 @@ module mme_tb;
 
   always @(posedge clk) begin
     request_t request;
-    if (gather_valid === 1'b1 && gather_ready) begin
+    // Outputs mean nothing before the first reset has acted
+    if (powered && gather_valid === 1'b1 && gather_ready) begin
       check_gather(gather_data);
       request.kind   = gather_data[31:30];
       request.token  = gather_data[7:0];
@@ -597,7 +598,7 @@ module mme_tb;
   endtask
 
   always @(posedge clk) begin
-    if (result_valid === 1'b1 && result_ready) begin
+    if (powered && result_valid === 1'b1 && result_ready) begin
       check_result(result_data, result_tag);
       if (!result_started) begin
         first_result_cycle = cycle;
