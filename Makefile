@@ -1,0 +1,110 @@
+# ==============================================================================
+# Makefile : synthesis, layout, tests and sign-off of both levels
+# ==============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+FLOW_HOME   ?= /opt/orfs/flow
+export FLOW_HOME
+
+LEVELS := tile engine
+
+# ------------------------------------------------------------------------------
+# Design files
+# ------------------------------------------------------------------------------
+# The design files of sign-off are the one list of RTL for every stage.
+design_key  = $(shell python3 -c 'import json; print(json.load(open("designs/$(1).json"))["$(2)"])')
+design_list = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["$(2)"]))')
+
+RTL_tile   := $(call design_list,tile,files)
+RTL_engine := $(call design_list,engine,files)
+TOP_tile   := $(call design_key,tile,top)
+TOP_engine := $(call design_key,engine,top)
+
+LAYOUT_NETLIST_tile   := build/tile/synth.v
+LAYOUT_NETLIST_engine := build/engine/synth.v
+
+.PHONY: all synth-tile synth-engine test test-steps signoff model clean FORCE
+
+all: synth-tile synth-engine
+
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+# A stage depends on the stamp of its inputs, whose date moves only when
+# their content does. Its inputs are listed in inputs_<stage>.
+.SECONDEXPANSION:
+%.inputs: $$(inputs_$$*) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
+include tools/tools.mk
+include flow/layout.mk
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+synth-tile:   build/tile/synth.v
+synth-engine: build/engine/synth.v
+
+# ------------------------------------------------------------------------------
+# Tests
+# ------------------------------------------------------------------------------
+# Each step prints PASS or FAIL with its name. A step whose prerequisite
+# failed prints nothing, and .ci/run counts it as failed.
+TEST_STEPS := bench-tile bench-engine place-tile place-engine early-tile early-engine \
+              equiv-tile equiv-engine check-floorplan
+
+test: $(addprefix test-,$(TEST_STEPS))
+
+test-steps:
+	@echo $(TEST_STEPS)
+
+define step
+	@mkdir -p build/test
+	@if $(2) > build/test/$(1).log 2>&1; then echo "PASS $(1)"; \
+	else tail -25 build/test/$(1).log; echo "FAIL $(1)"; exit 1; fi
+endef
+
+test-bench-%:
+	$(call step,bench-$*,signoff run signoff/$*.toml --only lock,design,bench)
+
+test-place-%: place-%
+	$(call step,place-$*,tail -5 build/$*/3_3_repair.log)
+
+test-early-%: build/%/3_place.def
+	$(call step,early-$*,signoff run signoff/$*.toml --early $<)
+
+test-equiv-%: build/%/equiv.txt
+	$(call step,equiv-$*,cat $<)
+
+test-check-floorplan: check-floorplan
+	$(call step,check-floorplan,cat build/tile/floorplan_check.rpt build/engine/floorplan_check.rpt)
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+# Every level from a clean build to its routed layout, the tile first, since
+# the engine's check of its levels needs the tile's run.
+signoff: clean
+	$(MAKE) build/tile/final.def build/tile/final.gds
+	signoff run signoff/tile.toml | tee build/signoff_tile.log
+	$(MAKE) build/engine/final.def build/engine/final.gds
+	signoff run signoff/engine.toml | tee build/signoff_engine.log
+	$(MAKE) check-floorplan
+
+# ------------------------------------------------------------------------------
+# Model
+# ------------------------------------------------------------------------------
+model:
+	python3 model/mme_model.py --self-test
+
+# ------------------------------------------------------------------------------
+# Clean
+# ------------------------------------------------------------------------------
+# build may be a link into a cache, which stays
+clean:
+	rm -rf $(addprefix build/,$(LEVELS) test signoff)
