@@ -63,3 +63,9 @@ build/%/equiv.txt: build/%/equiv.inputs build/%/synth.v
 	cd $(realpath build)/$*/equiv && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 \
 	    || { tail -20 eqcheck.log; exit 1; }
 	grep -h "Verdict" $(realpath build)/$*/equiv/eqcheck.log | tee $@
+
+# ------------------------------------------------------------------------------
+# Own checks
+# ------------------------------------------------------------------------------
+# The checks fill in {files}, an option file of sources, and {top}, the bench
+SIM := $(POPPY) sim --threads 4 -nospecify -f {files} --top {top}
