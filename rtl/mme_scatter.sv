@@ -456,9 +456,13 @@ module mme_scatter (
     end
   end
 
+  // One enable per result slot, written out with constant selects because a
+  // variable part-select on the left is misread by the mutant simulation
   always_ff @(posedge clk) begin
-    if (scale_valid[3]) begin
-      out_data[16*scale_position[3] +: 16] <= product;
+    for (int position = 0; position < 16; position++) begin
+      if (scale_valid[3] && (scale_position[3] == 4'(position))) begin
+        out_data[16*position +: 16] <= product;
+      end
     end
   end
 
