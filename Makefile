@@ -43,6 +43,7 @@ FORCE:
 
 include tools/tools.mk
 include flow/layout.mk
+include scripts/checks.mk
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -55,8 +56,8 @@ synth-engine: build/engine/synth.v
 # ------------------------------------------------------------------------------
 # Each step prints PASS or FAIL with its name. A step whose prerequisite
 # failed prints nothing, and .ci/run counts it as failed.
-TEST_STEPS := bench-tile bench-engine place-tile place-engine early-tile early-engine \
-              equiv-tile equiv-engine check-floorplan
+TEST_STEPS := bench-tile bench-engine mutants-engine place-tile place-engine early-tile early-engine \
+              equiv-tile equiv-engine check-floorplan scan-tile scan-engine xprop slvt
 
 test: $(addprefix test-,$(TEST_STEPS))
 
@@ -81,6 +82,18 @@ test-early-%: build/%/3_place.def
 test-equiv-%: build/%/equiv.txt
 	$(call step,equiv-$*,cat $<)
 
+test-mutants-%:
+	$(call step,mutants-$*,signoff run signoff/$*.toml --only mutants -j 4 --out build/signoff_mutants_$*)
+
+test-scan-%: build/%/3_place.v build/tile/3_place.v
+	$(call step,scan-$*,$(MAKE) -s check-scan-$*)
+
+test-xprop:
+	$(call step,xprop,$(MAKE) -s check-xprop)
+
+test-slvt: build/tile/3_place.v build/engine/3_place.v
+	$(call step,slvt,$(MAKE) -s check-slvt)
+
 test-check-floorplan: check-floorplan
 	$(call step,check-floorplan,cat build/tile/floorplan_check.rpt build/engine/floorplan_check.rpt)
 
@@ -94,7 +107,8 @@ signoff: clean
 	signoff run signoff/tile.toml | tee build/signoff_tile.log
 	$(MAKE) build/engine/final.def build/engine/final.gds
 	signoff run signoff/engine.toml | tee build/signoff_engine.log
-	$(MAKE) check-floorplan
+	$(MAKE) -k check-floorplan check-scan-tile check-scan-engine check-xprop check-slvt check-flat check-busplan \
+	    CHECK_NETLIST_tile=build/tile/final.v CHECK_NETLIST_engine=build/engine/final.v
 
 # ------------------------------------------------------------------------------
 # Model
