@@ -31,6 +31,8 @@ KIND_CODES    = 2
 
 FLAVOR_NORMAL  = 0
 FLAVOR_SPECIAL = 1
+FLAVOR_CANCEL  = 2
+FLAVOR_TIES    = 3
 
 
 # =============================================================================
@@ -249,7 +251,23 @@ class Memory:
     class by token mod 4 (signed zeros, subnormals, raw bytes with NaN,
     normal values), subnormal weights in entries 0 to 15, a NaN weight in
     entry 255, and codes that reach entry 255 only at step 0 of lane 0 in
-    block 0."""
+    block 0.
+
+    The cancel flavour has the normal values in beats 0 to 63 of a token
+    row and the same values negated in beats 64 to 127, and code words 128
+    to 255 of each tile row repeat words 0 to 127. Step s + 512 then gives
+    exactly the negated sum of step s, so every exact row sum is zero and
+    each result is the rounding error of its two partial sums.
+
+    The ties flavour sets only positions 0, 4, 12 and 13 of a token row, to
+    4, 1, 2^-9 and either 2^-9 or 0, all with the sign of the token. Codes
+    take entries 0 to 63 at steps 4w, 64 to 127 at steps 4w + 1 and 128 to
+    255 at steps 4w + 3. The first weight of these entries is 256, -2 and a
+    value from -15 2^-9 to -8 2^-9, and the second weight of entries 128 to
+    255 is a negative subnormal. The even partial sum is then +-1024 and the
+    odd one -+(2 + x 2^-18) with x from 8 to 22, so the row result lies
+    within 2^-13 of the BF16 tie at 1022. A one-unit error of the row-end
+    add then changes the output under a power-of-two gate."""
 
     def __init__(self, seed, flavor=FLAVOR_NORMAL):
         self.seed = seed
@@ -260,6 +278,12 @@ class Memory:
 
     # beats
     def act_beat_bytes(self, token, beat):
+        if self.flavor == FLAVOR_CANCEL:
+            raw = _words_to_bytes(beat_words(self.seed, KIND_TOKEN, token, beat % 64))
+            flip = 0x80 if beat >= 64 else 0x00
+            return bytearray(_no_nan(b) ^ flip for b in raw)
+        if self.flavor == FLAVOR_TIES:
+            return self._ties_act_beat(token, beat)
         raw = _words_to_bytes(beat_words(self.seed, KIND_TOKEN, token, beat))
         if self.flavor == FLAVOR_SPECIAL:
             klass = token & 3
@@ -274,6 +298,8 @@ class Memory:
     def codebook_beat_bytes(self, expert, beat):
         raw = _words_to_bytes(beat_words(self.seed, KIND_CODEBOOK, expert, beat))
         entry = beat & 0xFF
+        if self.flavor == FLAVOR_TIES:
+            return self._ties_codebook_beat(raw, entry)
         if self.flavor == FLAVOR_SPECIAL:
             if entry < 16:
                 return bytearray(b & 0x87 for b in raw)
@@ -285,7 +311,11 @@ class Memory:
         return bytearray(_no_nan(b) for b in raw)
 
     def code_beat_bytes(self, expert, block, beat):
+        if self.flavor == FLAVOR_CANCEL and beat & 0x80:
+            beat -= 128
         raw = _words_to_bytes(beat_words(self.seed, KIND_CODES, expert * 256 + block, beat))
+        if self.flavor == FLAVOR_TIES:
+            return bytearray(_TIES_CODE[(i >> 2) & 3](b) for i, b in enumerate(raw))
         if self.flavor == FLAVOR_SPECIAL:
             out = bytearray(b % 255 for b in raw)
             if block == 0 and (beat & 0xFF) == 0:
@@ -293,6 +323,32 @@ class Memory:
                 out[16] = 255
             return out
         return raw
+
+    # ties flavour
+    def _ties_act_beat(self, token, beat):
+        out = bytearray(32)
+        if beat != 0:
+            return out
+        raw = _words_to_bytes(beat_words(self.seed, KIND_TOKEN, token, 0))
+        sign = raw[0] & 0x80
+        out[0] = 0x48 | sign
+        out[4] = 0x38 | sign
+        out[12] = 0x01 | sign
+        out[13] = (0x01 | sign) if raw[1] & 1 else 0x00
+        return out
+
+    @staticmethod
+    def _ties_codebook_beat(raw, entry):
+        out = bytearray(_no_nan(b) for b in raw)
+        for i in range(0, 32, 4):
+            if entry < 64:
+                out[i] = 0x78
+            elif entry < 128:
+                out[i] = 0xC0
+            else:
+                out[i] = 0x88 | (raw[i] & 0x07)
+                out[i + 1] = 0x80 | (raw[i + 1] & 0x07)
+        return out
 
     # whole objects
     def act_row(self, token):
@@ -319,6 +375,15 @@ class Memory:
                 data += self.code_beat_bytes(expert, block, beat)
             self._codes[key] = bytes(data)
         return self._codes[key]
+
+
+# Code byte of the ties flavour by step within the code word
+_TIES_CODE = (
+    lambda b: b & 0x3F,
+    lambda b: 0x40 | (b & 0x3F),
+    lambda b: b,
+    lambda b: 0x80 | (b & 0x7F),
+)
 
 
 def beat_int(data):
@@ -618,6 +683,18 @@ def _self_test():
         terms = channel_terms(memory, 3, 4, 1, channel)
         check(f"row path channel {channel}",
               accumulate_fast(terms), accumulate_row([_bits(t) for t in terms]))
+
+    # cancelling rows sum to exactly zero, tie rows end next to 1022
+    memory = Memory(0x5EED, FLAVOR_CANCEL)
+    for channel in (0, 13, 31):
+        if math.fsum(channel_terms(memory, 3, 4, 1, channel)) != 0.0:
+            failures.append(f"cancel flavour: channel {channel} does not sum to zero")
+    memory = Memory(0x5EED, FLAVOR_TIES)
+    for token in (2, 3):
+        for channel in (0, 13, 31):
+            result = fp32_to_float(accumulate_fast(channel_terms(memory, token, 4, 1, channel)))
+            if not 0 <= 1022 - abs(result) <= 2.0 ** -13:
+                failures.append(f"ties flavour: token {token} channel {channel} gives {result}")
 
     # BF16 gate scaling
     bf_one = 0x3F80

@@ -18,6 +18,8 @@ module mme_tb;
 
   localparam logic [7:0] FLAVOR_NORMAL  = 8'd0;
   localparam logic [7:0] FLAVOR_SPECIAL = 8'd1;
+  localparam logic [7:0] FLAVOR_CANCEL  = 8'd2;
+  localparam logic [7:0] FLAVOR_TIES    = 8'd3;
 
   localparam logic [11:0] ADDR_ID        = 12'h000;
   localparam logic [11:0] ADDR_CTRL      = 12'h004;
@@ -122,7 +124,12 @@ module mme_tb;
                                             input logic [7:0] token, input int beat);
     logic [255:0] data;
     logic [7:0]   value;
-    data = raw_beat(seed, KIND_TOKEN, 32'(token), beat);
+    if (flavor == FLAVOR_TIES) begin
+      return ties_act_beat(seed, token, beat);
+    end
+
+    // the cancel flavour repeats beats 0 to 63 negated
+    data = raw_beat(seed, KIND_TOKEN, 32'(token), flavor == FLAVOR_CANCEL ? beat % 64 : beat);
     for (int i = 0; i < 32; i++) begin
       value = data[8*i +: 8];
       if (flavor == FLAVOR_SPECIAL) begin
@@ -132,6 +139,8 @@ module mme_tb;
           2'd2:    value = value;
           default: value = no_nan(value);
         endcase
+      end else if (flavor == FLAVOR_CANCEL && beat >= 64) begin
+        value = no_nan(value) ^ 8'h80;
       end else begin
         value = no_nan(value);
       end
@@ -140,17 +149,51 @@ module mme_tb;
     return data;
   endfunction
 
+  // Ties flavour: 4, 1, 2^-9 and 2^-9 or 0 at positions 0, 4, 12 and 13
+  function automatic logic [255:0] ties_act_beat(input logic [31:0] seed, input logic [7:0] token,
+                                                 input int beat);
+    logic [255:0] raw;
+    logic [255:0] data;
+    logic [7:0]   sign;
+    data = '0;
+    if (beat == 0) begin
+      raw  = raw_beat(seed, KIND_TOKEN, 32'(token), 0);
+      sign = {raw[7], 7'd0};
+      data[7:0]     = 8'h48 | sign;
+      data[39:32]   = 8'h38 | sign;
+      data[103:96]  = 8'h01 | sign;
+      data[111:104] = raw[8] ? (8'h01 | sign) : 8'h00;
+    end
+    return data;
+  endfunction
+
   function automatic logic [255:0] codebook_beat(input logic [31:0] seed, input logic [7:0] flavor,
                                                  input logic [5:0] expert, input int beat);
+    logic [255:0] raw;
     logic [255:0] data;
     logic [7:0]   entry;
-    data = raw_beat(seed, KIND_CODEBOOK, 32'(expert), beat);
+    raw   = raw_beat(seed, KIND_CODEBOOK, 32'(expert), beat);
+    data  = raw;
     entry = beat[7:0];
     for (int i = 0; i < 32; i++) begin
       if (flavor == FLAVOR_SPECIAL && entry < 8'd16) begin
         data[8*i +: 8] = data[8*i +: 8] & 8'h87;
       end else begin
         data[8*i +: 8] = no_nan(data[8*i +: 8]);
+      end
+    end
+
+    // ties flavour: first weight 256, -2 or small and negative by entry range
+    if (flavor == FLAVOR_TIES) begin
+      for (int i = 0; i < 32; i += 4) begin
+        if (entry < 8'd64) begin
+          data[8*i +: 8] = 8'h78;
+        end else if (entry < 8'd128) begin
+          data[8*i +: 8] = 8'hC0;
+        end else begin
+          data[8*i +: 8]     = 8'h88 | (raw[8*i +: 8] & 8'h07);
+          data[8*i + 8 +: 8] = 8'h80 | (raw[8*i + 8 +: 8] & 8'h07);
+        end
       end
     end
 
@@ -167,7 +210,24 @@ module mme_tb;
                                              input logic [5:0] expert, input logic [7:0] block,
                                              input int beat);
     logic [255:0] data;
-    data = raw_beat(seed, KIND_CODES, {18'd0, expert, block}, beat);
+    int           source;
+
+    // the cancel flavour repeats code words 0 to 127 of each tile row
+    source = (flavor == FLAVOR_CANCEL && beat[7]) ? beat - 128 : beat;
+    data   = raw_beat(seed, KIND_CODES, {18'd0, expert, block}, source);
+
+    // ties flavour: entry range by step within the code word
+    if (flavor == FLAVOR_TIES) begin
+      for (int i = 0; i < 32; i++) begin
+        case (i[3:2])
+          2'd0:    data[8*i +: 8] = data[8*i +: 8] & 8'h3F;
+          2'd1:    data[8*i +: 8] = 8'h40 | (data[8*i +: 8] & 8'h3F);
+          2'd3:    data[8*i +: 8] = 8'h80 | (data[8*i +: 8] & 8'h7F);
+          default: ;
+        endcase
+      end
+    end
+
     if (flavor == FLAVOR_SPECIAL) begin
       for (int i = 0; i < 32; i++) begin
         data[8*i +: 8] = 8'(data[8*i +: 8] % 8'd255);
@@ -1008,7 +1068,7 @@ module mme_tb;
     act_gap_percent      = 30;
     weight_gap_percent   = 30;
     result_stall_percent = 30;
-    run_batch(0, 1'b0);
+    run_all_batches();
   endtask
 
   task automatic run_all_batches();
@@ -1161,10 +1221,15 @@ module mme_tb;
     int          waits;
     logic        timed_out;
 
-    // in mid-traffic, STATUS read inside it and the first cycle after it
+    // in mid-traffic with a result beat waiting at the port, STATUS read
+    // inside it and the first cycle after it
     start_batch(0);
     wait_first_result();
+    result_hold = 1'b1;
     repeat (300) @(negedge clk);
+    if (result_valid !== 1'b1) begin
+      fail("no result beat waiting when the core reset starts");
+    end
     fork
       core_reset();
       begin
@@ -1172,6 +1237,7 @@ module mme_tb;
         expect_status(32'hFFFF_FFFF, 32'd1 << STATUS_CORE_RESET);
       end
     join
+    result_hold = 1'b0;
     fork
       begin
         apb_access(1'b0, ADDR_STATUS, 32'd0, 1'b0, rdata, slverr, waits, timed_out);

@@ -30,6 +30,13 @@ def gate(generator):
     return (sign << 15) | (exponent << 7) | generator.getrandbits(7)
 
 
+def power_gate(generator):
+    """BF16 gate of 1/2, 1 or 2 and either sign, which keeps a tie a tie."""
+    sign = generator.getrandbits(1)
+    exponent = generator.randint(126, 128)
+    return (sign << 15) | (exponent << 7)
+
+
 def records_for(assignment, generator, order=None):
     """Records from {token: (expert0, expert1)} in the given arrival order."""
     tokens = list(assignment) if order is None else order
@@ -65,7 +72,11 @@ def backpressure():
     generator = random.Random(0x2001)
     assignment = {3: (1, 3), 7: (1, 3), 11: (1, 3), 15: (2, 3), 20: (2, 3)}
     order = shuffled(assignment, generator)
-    return [Batch(records_for(assignment, generator, order), 2, 0x2001)]
+    first = Batch(records_for(assignment, generator, order), 2, 0x2001)
+
+    # small results of every exponent, so each result bit takes both values
+    cancel = {40: (6, 7), 41: (6, 7), 42: (6, 7), 43: (6, 7)}
+    return [first, Batch(records_for(cancel, generator), 1, 0x2002, model.FLAVOR_CANCEL)]
 
 
 def regroup():
@@ -91,7 +102,11 @@ def regroup():
              model.Route(99, 4, 6, gate(generator), gate(generator)),
              model.Route(200, 5, 9, gate(generator), gate(generator)),
              model.Route(150, 64, 1, gate(generator), gate(generator))]
-    return [Batch(full, 1, 0x3001), Batch(short, 1, 0x3002)]
+
+    # no record accepted, still a completed batch
+    empty = [model.Route(61, 2, 64, gate(generator), gate(generator)),
+             model.Route(62, 90, 3, gate(generator), gate(generator))]
+    return [Batch(full, 1, 0x3001), Batch(short, 1, 0x3002), Batch(empty, 1, 0x3003)]
 
 
 def groups():
@@ -119,8 +134,16 @@ def reload():
     generator = random.Random(0x6001)
     first = {3: (2, 5), 8: (2, 5), 12: (2, 5)}
     second = {3: (5, 2), 8: (5, 2), 12: (5, 2)}
-    return [Batch(records_for(first, generator), 1, 0x6001),
-            Batch(records_for(second, generator), 1, 0x6002)]
+    batches = [Batch(records_for(first, generator), 1, 0x6001),
+               Batch(records_for(second, generator), 1, 0x6002)]
+
+    # the same experts reloaded with cancelling rows, then with rows at ties
+    cancel = {t: (2, 5) for t in range(20, 28)}
+    ties = [model.Route(t, 5, 2, power_gate(generator), power_gate(generator))
+            for t in (30, 31, 32, 33)]
+    batches.append(Batch(records_for(cancel, generator), 1, 0x6003, model.FLAVOR_CANCEL))
+    batches.append(Batch(ties, 1, 0x6004, model.FLAVOR_TIES))
+    return batches
 
 
 def stalls():
