@@ -69,3 +69,12 @@ build/%/equiv.txt: build/%/equiv.inputs build/%/synth.v
 # ------------------------------------------------------------------------------
 # The checks fill in {files}, an option file of sources, and {top}, the bench
 SIM := $(POPPY) sim --threads 4 -nospecify -f {files} --top {top}
+
+# ------------------------------------------------------------------------------
+# Layout hooks
+# ------------------------------------------------------------------------------
+# Sourced by the routing and ECO stages ahead of global routing. It gives
+# every clock net, leaf nets included, the clock layers' upper bound, which
+# the router's own per-net command sets.
+ROUTE_HOOK := tools/route_hook.tcl
+export ROUTE_HOOK
