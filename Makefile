@@ -41,6 +41,14 @@ all: synth-tile synth-engine
 
 FORCE:
 
+# Equivalence and the scan check take the last netlist of the layout
+EQUIV_LAYOUT_tile    := build/tile/final.def
+EQUIV_LAYOUT_engine  := build/engine/final.def
+EQUIV_NETLIST_tile   := build/tile/final.v
+EQUIV_NETLIST_engine := build/engine/final.v
+CHECK_NETLIST_tile   := build/tile/final.v
+CHECK_NETLIST_engine := build/engine/final.v
+
 include tools/tools.mk
 include flow/layout.mk
 include scripts/checks.mk
@@ -56,7 +64,7 @@ synth-engine: build/engine/synth.v
 # ------------------------------------------------------------------------------
 # Each step prints PASS or FAIL with its name. A step whose prerequisite
 # failed prints nothing, and .ci/run counts it as failed.
-TEST_STEPS := bench-tile bench-engine mutants-engine place-tile place-engine early-tile early-engine \
+TEST_STEPS := bench-tile bench-engine mutants-engine place-tile place-engine route-tile route-engine early-tile early-engine \
               equiv-tile equiv-engine check-floorplan scan-tile scan-engine xprop slvt
 
 test: $(addprefix test-,$(TEST_STEPS))
@@ -82,16 +90,19 @@ test-early-%: build/%/3_place.def
 test-equiv-%: build/%/equiv.txt
 	$(call step,equiv-$*,cat $<)
 
-test-mutants-%:
-	$(call step,mutants-$*,signoff run signoff/$*.toml --only mutants -j 4 --out build/signoff_mutants_$*)
+test-route-%: build/%/final.def
+	$(call step,route-$*,awk -v pending=signoff/pending -v level=$* -f scripts/route_gate.awk build/$*/5_3_eco.log)
 
-test-scan-%: build/%/3_place.v build/tile/3_place.v
+test-mutants-%:
+	$(call step,mutants-$*,signoff run signoff/$*.toml --only mutants -j 12 --out build/signoff_mutants_$*)
+
+test-scan-%: build/%/final.v build/tile/final.v
 	$(call step,scan-$*,$(MAKE) -s check-scan-$*)
 
 test-xprop:
 	$(call step,xprop,$(MAKE) -s check-xprop)
 
-test-slvt: build/tile/3_place.v build/engine/3_place.v
+test-slvt: build/tile/final.v build/engine/final.v
 	$(call step,slvt,$(MAKE) -s check-slvt)
 
 test-check-floorplan: check-floorplan
@@ -107,8 +118,7 @@ signoff: clean
 	signoff run signoff/tile.toml | tee build/signoff_tile.log
 	$(MAKE) build/engine/final.def build/engine/final.gds
 	signoff run signoff/engine.toml | tee build/signoff_engine.log
-	$(MAKE) -k check-floorplan check-scan-tile check-scan-engine check-xprop check-slvt check-flat check-busplan \
-	    CHECK_NETLIST_tile=build/tile/final.v CHECK_NETLIST_engine=build/engine/final.v
+	$(MAKE) -k check-floorplan check-scan-tile check-scan-engine check-xprop check-slvt check-flat check-busplan
 
 # ------------------------------------------------------------------------------
 # Model

@@ -1,5 +1,5 @@
 # ==============================================================================
-# abstract.tcl : tile LEF and timing view for the engine
+# abstract.tcl : LEF abstract and timing view of a routed level
 # ==============================================================================
 
 source flow/$::env(LEVEL)/settings.tcl
@@ -9,7 +9,7 @@ set corner $::env(CORNER)
 foreach lib [set ${corner}_liberty] {
     read_liberty $lib
 }
-read_db $build/3_place.odb
+read_db $build/6_final.odb
 
 # The view is written from constraints without set_driving_cell, because the
 # timing model would count the clock port's driver into every arc.
@@ -24,11 +24,60 @@ foreach line [split $text \n] {
     }
 }
 close $sink
-read_sdc $view_sdc
-source $rc_script
-estimate_parasitics -placement
 
+set ::clock_tree_built 1
+read_sdc $view_sdc
+set_propagated_clock [all_clocks]
+read_spef $build/final.spef
+
+# ------------------------------------------------------------------------------
+# LEF abstract
+# ------------------------------------------------------------------------------
+# Every layer in use is blocked whole. At the engine the M7 blockage is then
+# cut into strips over the engine's own tracks, so every NoC track stays open
+# with the spacing that a NoC wire on it needs.
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $build/$design.lef
+    set lef $build/$design.lef
+    write_abstract_lef -bloat_occupied_layers $lef
+
+    if {[info exists noc_layer]} {
+        set block  [ord::get_db_block]
+        set layer  [[ord::get_db_tech] findLayer $noc_layer]
+        set tracks [[$block findTrackGrid $layer] getGridX]
+        set width  [ord::dbu_to_microns [$layer getWidth]]
+        set clear  [ord::dbu_to_microns [expr {[$layer getWidth] / 2 + [$layer getSpacing]}]]
+        set die    [$block getDieArea]
+        set right  [ord::dbu_to_microns [$die xMax]]
+        set top    [ord::dbu_to_microns [$die yMax]]
+
+        set strips ""
+        set left 0.0
+        for {set i 0} {$i < [llength $tracks]} {incr i $noc_track_step} {
+            set x [ord::dbu_to_microns [lindex $tracks $i]]
+            if {$x - $clear - $left >= $width} {
+                append strips [format "     RECT  %.3f 0 %.3f %.3f ;\n" $left [expr {$x - $clear}] $top]
+            }
+            set left [expr {$x + $clear}]
+        }
+        if {$right - $left >= $width} {
+            append strips [format "     RECT  %.3f 0 %.3f %.3f ;\n" $left $right $top]
+        }
+
+        set source [open $lef]
+        set text [read $source]
+        close $source
+        set pattern "(\n\\s+LAYER $noc_layer ;\n)(\\s+RECT\[^\n\]*\n)+"
+        if {![regsub $pattern $text "\\1$strips" text]} {
+            error "abstract: no $noc_layer blockage in $lef"
+        }
+        set sink [open $lef w]
+        puts -nonewline $sink $text
+        close $sink
+        puts "abstract: $noc_layer blocked in [regexp -all {RECT} $strips] strips between NoC tracks"
+    }
 }
+
+# ------------------------------------------------------------------------------
+# Timing view
+# ------------------------------------------------------------------------------
 write_timing_model -library_name ${design}_$corner -cell_name $design $build/${design}_$corner.lib

@@ -1,5 +1,5 @@
 # ==============================================================================
-# layout.mk : layout stages from floorplan to placement
+# layout.mk : layout stages from floorplan to final views
 # ==============================================================================
 
 # ------------------------------------------------------------------------------
@@ -60,18 +60,58 @@ build/%/place.png: build/%/3_place.def flow/picture.tcl
 	    $(OPENROAD) -exit -no_splash flow/picture.tcl > build/$*/picture.log 2>&1
 
 # ------------------------------------------------------------------------------
-# Tile views for the engine
+# Clock tree
+# ------------------------------------------------------------------------------
+build/%/4_cts.odb: build/%/3_place.odb flow/cts.tcl
+	$(call layout_stage,$*,flow/cts.tcl,4_cts)
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+build/%/5_1_grt.odb: build/%/4_cts.odb flow/route.tcl
+	STEP=global $(call layout_stage,$*,flow/route.tcl,5_1_grt)
+
+build/%/5_2_route.odb: build/%/5_1_grt.odb flow/route.tcl
+	STEP=detailed $(call layout_stage,$*,flow/route.tcl,5_2_route)
+
+build/%/5_3_eco.odb: build/%/5_2_route.odb flow/eco.tcl
+	$(call layout_stage,$*,flow/eco.tcl,5_3_eco)
+
+# ------------------------------------------------------------------------------
+# Finish
+# ------------------------------------------------------------------------------
+# The engine's GDS takes the tile's layout in place of its abstract.
+build/%/6_final.odb build/%/final.def build/%/final.v build/%/final.spef build/%/final.gds &: \
+		build/%/5_3_eco.odb flow/finish.tcl
+	$(call layout_stage,$*,flow/finish.tcl,6_finish)
+
+build/engine/final.gds: build/tile/final.gds
+
+build/%/route.png: build/%/final.def flow/picture.tcl
+	LEVEL=$* DEF=$< PICTURE=$@ RESOLUTION=$(PICTURE_RESOLUTION_$*) QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -exit -no_splash flow/picture.tcl > build/$*/route_picture.log 2>&1
+
+# ------------------------------------------------------------------------------
+# Views
 # ------------------------------------------------------------------------------
 # Each corner is written in a session of its own, so that the fast view does
-# not take the slow clock-to-output.
-build/tile/mme_tile.lef build/tile/mme_tile_slow.lib &: build/tile/3_place.odb flow/abstract.tcl
-	CORNER=slow $(call layout_stage,tile,flow/abstract.tcl,4_abstract_slow)
+# not take the slow clock-to-output. The tile's views build the engine.
+define level_views
+build/$(1)/$(2).lef build/$(1)/$(2)_slow.lib &: build/$(1)/6_final.odb build/$(1)/final.spef flow/abstract.tcl
+	CORNER=slow $$(call layout_stage,$(1),flow/abstract.tcl,7_abstract_slow)
 
-build/tile/mme_tile_typical.lib: build/tile/3_place.odb flow/abstract.tcl
-	CORNER=typical $(call layout_stage,tile,flow/abstract.tcl,4_abstract_typical)
+build/$(1)/$(2)_typical.lib: build/$(1)/6_final.odb build/$(1)/final.spef flow/abstract.tcl
+	CORNER=typical $$(call layout_stage,$(1),flow/abstract.tcl,7_abstract_typical)
 
-build/tile/mme_tile_fast.lib: build/tile/3_place.odb flow/abstract.tcl
-	CORNER=fast $(call layout_stage,tile,flow/abstract.tcl,4_abstract_fast)
+build/$(1)/$(2)_fast.lib: build/$(1)/6_final.odb build/$(1)/final.spef flow/abstract.tcl
+	CORNER=fast $$(call layout_stage,$(1),flow/abstract.tcl,7_abstract_fast)
+endef
+
+$(eval $(call level_views,tile,mme_tile))
+$(eval $(call level_views,engine,mme_engine))
+
+ENGINE_VIEWS := build/engine/mme_engine.lef build/engine/mme_engine_slow.lib \
+                build/engine/mme_engine_typical.lib build/engine/mme_engine_fast.lib
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -82,13 +122,21 @@ build/%/floorplan_check.rpt: build/%/3_place.odb scripts/check_floorplan.tcl flo
 # ------------------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------------------
-.PHONY: floorplan-tile floorplan-engine place-tile place-engine views-tile check-floorplan
+.PHONY: floorplan-tile floorplan-engine place-tile place-engine views-tile check-floorplan \
+        cts-tile cts-engine route-tile route-engine final-tile final-engine views-engine
 
 floorplan-tile:   build/tile/2_floorplan.odb
 floorplan-engine: build/engine/2_floorplan.odb
 place-tile:       build/tile/3_place.odb build/tile/place.png
 place-engine:     build/engine/3_place.odb build/engine/place.png
 views-tile:       $(TILE_VIEWS)
+cts-tile:         build/tile/4_cts.odb
+cts-engine:       build/engine/4_cts.odb
+route-tile:       build/tile/5_3_eco.odb
+route-engine:     build/engine/5_3_eco.odb
+final-tile:       build/tile/final.gds build/tile/route.png
+final-engine:     build/engine/final.gds build/engine/route.png
+views-engine:     $(ENGINE_VIEWS)
 check-floorplan:  build/tile/floorplan_check.rpt build/engine/floorplan_check.rpt
 
 .SECONDARY:

@@ -176,3 +176,62 @@ set cap_margin      20
 set setup_margin    0.0
 set max_fanout      24
 set max_utilization 0.75
+
+# ------------------------------------------------------------------------------
+# Timing corners
+# ------------------------------------------------------------------------------
+# Setup is repaired at the slow corner and hold at the fast one, where the
+# SRAM inputs ask a flat 50 ps of hold.
+set corners         {slow fast}
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+# clk runs from its pin down the centre channel to the middle of the bank
+# block and forks there into an H of equal branches, up and down to the gaps
+# between tile rows and on to one tap on each row's centre line. Every tap
+# then lies the same number of trunk stages from the pin. A tap drives the two
+# tile clock pins of its row and the spine registers between the gaps around
+# it, and the tree below it balances the tiles by their own insertion delay.
+set clock_rc_layer  M5
+set clock_buffer    BUFx12f_ASAP7_75t_SL
+set clock_root      BUFx16f_ASAP7_75t_SL
+set clock_max_skew  25
+set port_buffer     BUFx4_ASAP7_75t_R
+set trunk_buffer    BUFx16f_ASAP7_75t_SL
+set trunk_step      86.0
+set tile_clock_pin  clk
+
+# ------------------------------------------------------------------------------
+# Repair after the clock tree
+# ------------------------------------------------------------------------------
+set cts_setup_margin 10
+set hold_margin     10
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+set layer_adjustments {}
+set route_setup_margin 10
+set route_setup_gate -20
+set antenna_margin  10
+
+# ------------------------------------------------------------------------------
+# ECO
+# ------------------------------------------------------------------------------
+set rcx_rules       $platform/rcx_patterns.rules
+set eco_rounds      3
+set eco_setup_margin 5
+set eco_hold_floor  5
+
+# ------------------------------------------------------------------------------
+# Finish
+# ------------------------------------------------------------------------------
+set fill_cells      {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+set klayout_tech    $platform/KLayout/asap7.lyt
+set gds_libraries   [list \
+    $platform/gds/asap7sc7p5t_28_R_220121a.gds \
+    $platform/gds/asap7sc7p5t_28_L_220121a.gds \
+    $platform/gds/asap7sc7p5t_28_SL_220121a.gds]
+# The tile's own GDS stands in for its abstract.
+set gds_blocks      {build/tile/final.gds}

@@ -89,6 +89,7 @@ set limit_layer     M6
 set min_layer       M2
 set max_layer       M6
 set min_clock_layer M4
+set max_clock_layer M6
 
 # ------------------------------------------------------------------------------
 # Power grid
@@ -134,3 +135,59 @@ set cap_margin      20
 set setup_margin    0.0
 set max_fanout      24
 set max_utilization 0.70
+
+# ------------------------------------------------------------------------------
+# Timing corners
+# ------------------------------------------------------------------------------
+# Setup is repaired at the slow corner and hold at the fast one, where the
+# SRAM inputs ask a flat 50 ps of hold.
+set corners         {slow fast}
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+# Clock wires are estimated as M5, the layer of the trunks. The skew limit
+# keeps every port register within 30 ps of the mean arrival.
+set clock_rc_layer  M5
+set clock_buffer    BUFx12f_ASAP7_75t_SL
+set clock_root      BUFx16f_ASAP7_75t_SL
+set clock_max_skew  25
+set port_buffer     BUFx4_ASAP7_75t_R
+
+# ------------------------------------------------------------------------------
+# Repair after the clock tree
+# ------------------------------------------------------------------------------
+# The hold margin covers the few ps that flat timing of both levels reads
+# worse than the tile alone.
+set cts_setup_margin 10
+set hold_margin     10
+set hold_buffer     BUFx2_ASAP7_75t_R
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+set layer_adjustments {}
+set route_setup_margin 10
+set route_setup_gate -20
+set antenna_margin  10
+
+# ------------------------------------------------------------------------------
+# ECO
+# ------------------------------------------------------------------------------
+set rcx_rules       $platform/rcx_patterns.rules
+set eco_rounds      3
+set eco_setup_margin 5
+# Hold above this floor on extracted wires leaves room for the few ps that
+# flat timing of both levels reads worse.
+set eco_hold_floor  5
+
+# ------------------------------------------------------------------------------
+# Finish
+# ------------------------------------------------------------------------------
+set fill_cells      {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+set klayout_tech    $platform/KLayout/asap7.lyt
+set gds_libraries   [list \
+    $platform/gds/asap7sc7p5t_28_R_220121a.gds \
+    $platform/gds/asap7sc7p5t_28_L_220121a.gds \
+    $platform/gds/asap7sc7p5t_28_SL_220121a.gds]
+set gds_blocks      {}

@@ -1,0 +1,100 @@
+# ==============================================================================
+# eco.tcl : repair rounds on extracted parasitics of the routed design
+# ==============================================================================
+
+source flow/$::env(LEVEL)/settings.tcl
+set_thread_count $threads
+
+define_corners {*}$corners
+foreach corner $corners {
+    foreach lib [set ${corner}_liberty] {
+        read_liberty -corner $corner $lib
+    }
+}
+read_db $build/5_2_route.odb
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+source $rc_script
+set_dont_use $dont_use
+if {[info exists ::env(ROUTE_HOOK)]} {
+    source $::env(ROUTE_HOOK)
+}
+
+# Extracts the routed design and reads the result for every corner, each on
+# its own, since one read shared by the corners left fast hold a few ps off.
+# Returns the count of corners that miss setup or the hold floor, and of slew
+# and load violations.
+proc extract_and_report {round} {
+    global build corners rcx_rules eco_hold_floor
+    extract_parasitics -ext_model_file $rcx_rules
+    write_spef $build/5_3_eco_$round.spef
+    foreach corner $corners {
+        read_spef -corner $corner $build/5_3_eco_$round.spef
+    }
+    set failures 0
+    foreach corner $corners {
+        set setup [worst_slack -max -scene $corner]
+        set hold  [worst_slack -min -scene $corner]
+        puts [format "eco %s %-5s setup %7.1f tns %9.1f hold %7.1f tns %9.1f" $round $corner \
+            $setup [total_negative_slack -max -scene $corner] \
+            $hold [total_negative_slack -min -scene $corner]]
+        incr failures [expr {($setup < 0) + ($hold < $eco_hold_floor)}]
+    }
+    set limits [sta::max_slew_violation_count]
+    incr limits [sta::max_capacitance_violation_count]
+    puts "eco $round: $limits slew and load violations"
+    return [expr {$failures + $limits}]
+}
+
+# ------------------------------------------------------------------------------
+# Rounds
+# ------------------------------------------------------------------------------
+# Each round repairs on extracted wires, places the changed cells, reroutes
+# the nets that they touch and extracts again.
+set round 0
+set failures [extract_and_report $round]
+report_checks -path_delay max -fields {slew cap input_pins fanout} -digits 1
+report_checks -path_delay min -fields {slew cap input_pins fanout} -digits 1
+
+while {$failures > 0 && $round < $eco_rounds} {
+    incr round
+    global_route -start_incremental
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    repair_timing -setup -setup_margin $eco_setup_margin
+
+    unset_case_analysis [get_ports $scan_enable]
+    set_false_path -from [get_ports $scan_enable]
+    repair_timing -hold -hold_margin $hold_margin
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $build/5_3_eco_drc.rpt -verbose 0
+    set failures [extract_and_report $round]
+}
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+check_placement -verbose
+drt::check_drc -output_file $build/5_3_eco_drc.rpt
+set report [open $build/5_3_eco_drc.rpt]
+set violations [regexp -all {violation type} [read $report]]
+close $report
+puts "eco: $round rounds, $violations routing violations"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -fields {slew cap input_pins fanout} -digits 1
+report_checks -path_delay min -fields {slew cap input_pins fanout} -digits 1
+foreach corner $corners {
+    report_clock_skew -include_internal_latency -scenes $corner
+    report_clock_latency -include_internal_latency -scenes $corner
+    puts [format "eco: clk %-5s mean arrival at the registers %.1f ps" $corner [mean_clock_arrival clk $corner]]
+}
+report_design_area
+
+write_db $build/5_3_eco.odb
+if {$violations > 0} {
+    error "eco: $violations routing violations"
+}
