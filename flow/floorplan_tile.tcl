@@ -93,7 +93,7 @@ foreach name $codebooks {
     }
     set x [expr {$lanes_left + ($lane + 1) * $lane_width - $book_width}]
     set x [expr {$core_left + floor(($x - $core_left) / $grid_x) * $grid_x}]
-    set y [expr {$book_y - $index * $book_height}]
+    set y [expr {$book_y - $index * ($book_height + $book_gap)}]
     place_macro -macro_name $name -location [list $x $y] -orientation R0 -exact
 }
 

@@ -60,6 +60,11 @@ set core_margin     1.08
 set pin_strip       8.1
 set buffer_channel  8.1
 set macro_halo      {2.16 0.54}
+# Stacked codebooks stand 0.192 um apart (four M4 pitches): abutting, their
+# M4 pins and obstructions left spacing violations that the router could
+# not clear.
+set book_gap        0.192
+
 # Macro origins step by the site in x and by the M4 track pitch in y, since
 # every macro pin is an M4 shape that must lie on a track.
 set macro_grid      {0.054 0.048}
