@@ -23,8 +23,8 @@ set block [ord::get_db_block]
 # ------------------------------------------------------------------------------
 # Sign-off asks for a buffer or an inverter at every switching port. An input
 # that reaches anything else, registers included, or an output driven by
-# anything else gets a buffer next to its pin. Clock ports are left to the
-# tree.
+# anything else gets a buffer next to its pin, kept from the repairs, which
+# would otherwise take it out again. Clock ports are left to the tree.
 set clock_ports [lmap clock [all_clocks] {get_full_name [lindex [get_property $clock sources] 0]}]
 set port_buffers 0
 foreach port [$block getBTerms] {
@@ -45,9 +45,9 @@ foreach port [$block getBTerms] {
     }
     if {$unbuffered} {
         set box [[lindex [$port getBPins] 0] getBBox]
-        insert_buffer -buffer_cell $port_buffer -net [$net getName] \
+        set_dont_touch [insert_buffer -buffer_cell $port_buffer -net [$net getName] \
             -location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]] \
-            -buffer_name port_buffer -net_name port_net
+            -buffer_name port_buffer -net_name port_net]
         incr port_buffers
     }
 }
@@ -67,6 +67,7 @@ set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_cl
 if {[info exists trunk_buffer]} {
     set trunk_master [[ord::get_db] findMaster $trunk_buffer]
     set clock_net    [[$block findBTerm clk] getNet]
+    create_ndr -name clock_trunk -width $trunk_width -spacing $trunk_spacing
 
     proc trunk_stage {name x y input} {
         global block trunk_master
@@ -78,6 +79,7 @@ if {[info exists trunk_buffer]} {
         set output [odb::dbNet_create $block ${name}_out]
         $output setSigType CLOCK
         [$inst findITerm Y] connect $output
+        assign_ndr -ndr clock_trunk -net [$output getName]
         set_dont_touch [get_cells $name]
         return $output
     }
@@ -161,6 +163,15 @@ write_db $build/4_1_tree.odb
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
+
+# Repairs and reports see the shift paths too: scan_en is left free and the
+# scan ports' exceptions are lifted for hold, so the chains and the scan ports
+# get their hold repair. scan_en is constant in every mode, so paths from it
+# are cut.
+unset_case_analysis [get_ports $scan_enable]
+unset_path_exceptions -hold -from [get_ports scan_in*]
+unset_path_exceptions -hold -to [get_ports scan_out*]
+set_false_path -from [get_ports $scan_enable]
 estimate_parasitics -placement
 
 foreach corner $corners {
@@ -176,14 +187,7 @@ foreach corner $corners {
 # Setup and hold repair
 # ------------------------------------------------------------------------------
 repair_timing -setup -setup_margin $cts_setup_margin
-
-# Hold is repaired with scan_en free, so the shift paths of the chains are
-# padded as well. scan_en is constant in every mode, so paths from it are cut.
-unset_case_analysis [get_ports $scan_enable]
-set_false_path -from [get_ports $scan_enable]
 repair_timing -hold -hold_margin $hold_margin
-read_sdc $sdc
-set_propagated_clock [all_clocks]
 
 detailed_placement
 check_placement -verbose

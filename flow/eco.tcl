@@ -15,6 +15,14 @@ read_db $build/5_2_route.odb
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
+# Repairs and reports see the shift paths too: scan_en is left free and the
+# scan ports' exceptions are lifted for hold, so the chains and the scan ports
+# get their hold repair. scan_en is constant in every mode, so paths from it
+# are cut.
+unset_case_analysis [get_ports $scan_enable]
+unset_path_exceptions -hold -from [get_ports scan_in*]
+unset_path_exceptions -hold -to [get_ports scan_out*]
+set_false_path -from [get_ports $scan_enable]
 source $rc_script
 set_dont_use $dont_use
 if {[info exists ::env(ROUTE_HOOK)]} {
@@ -62,12 +70,7 @@ while {$failures > 0 && $round < $eco_rounds} {
     global_route -start_incremental
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     repair_timing -setup -setup_margin $eco_setup_margin
-
-    unset_case_analysis [get_ports $scan_enable]
-    set_false_path -from [get_ports $scan_enable]
     repair_timing -hold -hold_margin $hold_margin
-    read_sdc $sdc
-    set_propagated_clock [all_clocks]
 
     detailed_placement
     global_route -end_incremental

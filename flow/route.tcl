@@ -20,6 +20,14 @@ if {$step eq "global"} {
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
+# Repairs and reports see the shift paths too: scan_en is left free and the
+# scan ports' exceptions are lifted for hold, so the chains and the scan ports
+# get their hold repair. scan_en is constant in every mode, so paths from it
+# are cut.
+unset_case_analysis [get_ports $scan_enable]
+unset_path_exceptions -hold -from [get_ports scan_in*]
+unset_path_exceptions -hold -to [get_ports scan_out*]
+set_false_path -from [get_ports $scan_enable]
 source $rc_script
 set_dont_use $dont_use
 
@@ -50,12 +58,7 @@ if {$step eq "global"} {
     global_route -start_incremental
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     repair_timing -setup -setup_margin $route_setup_margin
-
-    unset_case_analysis [get_ports $scan_enable]
-    set_false_path -from [get_ports $scan_enable]
     repair_timing -hold -hold_margin $hold_margin
-    read_sdc $sdc
-    set_propagated_clock [all_clocks]
 
     detailed_placement
     check_placement -verbose

@@ -198,8 +198,14 @@ set clock_buffer    BUFx12f_ASAP7_75t_SL
 set clock_root      BUFx16f_ASAP7_75t_SL
 set clock_max_skew  25
 set port_buffer     BUFx4_ASAP7_75t_R
+# Trunk wires are twice as wide and twice as far apart as the layers' own,
+# which halves their resistance and lets the stages stand 120 um apart. Every
+# stage taken off the trunk takes its share of the 5% derates off the port
+# paths, whose clocks earn no credit for the trunk that they share.
 set trunk_buffer    BUFx16f_ASAP7_75t_SL
-set trunk_step      86.0
+set trunk_step      120.0
+set trunk_width     *2
+set trunk_spacing   *2
 set tile_clock_pin  clk
 
 # ------------------------------------------------------------------------------
