@@ -58,3 +58,48 @@ fix before the clean run, which gave the same layout. The sign-off command
 has not timed these layouts, nor run its power, IR
 drop, DRC or LVS checks on them. The reports above are of the functional
 mode only, so shift-mode timing is unchecked.
+
+4. Clock trunk, port buffers and shift hold (f858959)
+=====================================================
+
+Timing checks of the sign-off command (``--only slack,electrical,clocks``)
+were run on layouts built with the flow files of f858959 from synthesis
+netlists of an earlier RTL (before 7cc29f3), so they show the flow's
+behaviour and are not the figures of the landed RTL. They found three faults
+that the flow's own reports had not shown:
+
+* Two tile ports and ten engine ports reached logic with no buffer
+  (``electrical``). The clock tree stage now buffers each such port and keeps
+  the repairs from removing the buffer.
+* Shift-mode hold failed at FF on three engine endpoints, the worst
+  -28.6 ps from ``scan_in[35]``, because the functional constraints cut the
+  scan ports and the flow never repaired those paths. Every repair now runs
+  with ``scan_en`` free and the scan-port hold exceptions lifted. Shift hold
+  then read +7.8 ps.
+* 49 clock leaf nets had been routed on M7, because the router holds only
+  the upper tree levels to the clock layers. A router hook now holds every
+  clock net below M7.
+
+The engine's global-route setup gate also stopped at -20.6 ps on
+``result_ready`` fanning out to the result register, since port paths get no
+credit for the shared trunk. The trunk now runs down the centre channel into
+an H with one tap per tile row, on wires of twice the width and spacing,
+which took the mean arrival at the engine registers from 500 to 440 ps. The
+figures on those layouts are listed below (ps).
+
+=============================  ============  ============
+Figure, sign-off timing        Tile          Engine
+=============================  ============  ============
+Setup, SS                      +26.0         +6.4
+Hold, SS                       +22.9         +20.8
+Hold, FF                       +9.3          +7.8
+Mean clock arrival, SS / FF    152.8 / 99.2  470.5 / 346.2
+Clock skew                     13.8          36.5
+Port-register skew (limit 30)  7.8           19.1
+=============================  ============  ============
+
+On the tile, the placement, grid, routing, macros, drc and lvs checks
+passed as well. The engine's layout and deck checks were not run. The
+engine's setup margin of 6.4 ps is thin. Its binding path is
+``result_ready`` fanning out inside the result port register, which a
+registered ready would relieve.
