@@ -1,5 +1,5 @@
 =============
-Run table
+Run table   
 =============
 
 Each row is one run that decided something. Slacks are in ps at the slow
@@ -7,19 +7,19 @@ corner (SS) for setup and the fast corner (FF) for hold, with the derates and
 uncertainty of the constraints. Area is the die area in um2. A dash means
 that the run did not reach the stage that gives the figure.
 
-========  =======  ======  ==============  ======  ========  ======  ========  =====  ========  ===================
-Run       Commit   Level   Stage reached   WNS     TNS       Hold    Overflow  DRC    Area      Record
-========  =======  ======  ==============  ======  ========  ======  ========  =====  ========  ===================
-place-1   d1df02b  tile    placement       +17.7   0         -       -         -      17,146    place_trial.rst
-place-1   d1df02b  engine  placement       +32.8   0         -       -         -      278,246   place_trial.rst
-ci-1      93f0317  tile    placement       +16.0   0         -       -         -      17,146    place_trial.rst
-ci-1      93f0317  engine  placement       +24.9   0         -       -         -      278,246   place_trial.rst
-mutants-1 7cc29f3  engine  mutants (fail)  -       -         -       -         -      -         mutants_first.rst
-mutants-2 bfe5432  engine  mutants 21/30   -       -         -       -         -      -         mutants_first.rst
-mutants-3 3d375f3  engine  mutants 26/30   -       -         -       -         -      -         mutants_first.rst
-route-1   24bc65f  tile    detailed route  -       -         -       0         8      17,146    route_first.rst
-route-2   784a9f4  tile    final GDS       +19.2   0         +8.9    0         0      17,146    route_first.rst
-route-2   784a9f4  engine  final GDS       +30.3   0         +7.0    0         0      278,246   route_first.rst
-route-3   f858959  tile    final GDS       +21.9   0         +8.6    0         0      17,146    route_first.rst
-route-3   f858959  engine  final GDS       +5.5    0         +12.1   0         0      278,246   route_first.rst
-========  =======  ======  ==============  ======  ========  ======  ========  =====  ========  ===================
+==========  =======  ======  ==============  ======  ========  ======  ========  =====  ========  ===================
+Run         Commit   Level   Stage reached   WNS     TNS       Hold    Overflow  DRC    Area      Record
+==========  =======  ======  ==============  ======  ========  ======  ========  =====  ========  ===================
+place-1     d1df02b  tile    placement       +17.7   0         -       -         -      17,146    place_trial.rst
+place-1     d1df02b  engine  placement       +32.8   0         -       -         -      278,246   place_trial.rst
+ci-1        93f0317  tile    placement       +16.0   0         -       -         -      17,146    place_trial.rst
+ci-1        93f0317  engine  placement       +24.9   0         -       -         -      278,246   place_trial.rst
+mutants-1   7cc29f3  engine  mutants (fail)  -       -         -       -         -      -         mutants_first.rst
+mutants-2   bfe5432  engine  mutants 21/30   -       -         -       -         -      -         mutants_first.rst
+mutants-3   3d375f3  engine  mutants 26/30   -       -         -       -         -      -         mutants_first.rst
+route-1     24bc65f  tile    detailed route  -       -         -       0         8      17,146    route_first.rst
+route-2     784a9f4  tile    final GDS       +19.2   0         +8.9    0         0      17,146    route_first.rst
+route-2     784a9f4  engine  final GDS       +30.3   0         +7.0    0         0      278,246   route_first.rst
+route-3     f858959  tile    final GDS       +21.9   0         +8.6    0         0      17,146    route_first.rst
+route-3     f858959  engine  final GDS       +5.5    0         +12.1   0         0      278,246   route_first.rst
+==========  =======  ======  ==============  ======  ========  ======  ========  =====  ========  ===================
