@@ -78,3 +78,7 @@ SIM := $(POPPY) sim --threads 4 -nospecify -f {files} --top {top}
 # the router's own per-net command sets.
 ROUTE_HOOK := tools/route_hook.tcl
 export ROUTE_HOOK
+
+# Repair effort of the routed ECO rounds
+ECO_HOOK := tools/eco_hook.tcl
+export ECO_HOOK
