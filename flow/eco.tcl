@@ -28,15 +28,27 @@ set_dont_use $dont_use
 if {[info exists ::env(ROUTE_HOOK)]} {
     source $::env(ROUTE_HOOK)
 }
+if {[info exists ::env(ECO_HOOK)]} {
+    source $::env(ECO_HOOK)
+}
 
-# Extracts the routed design and reads the result for every corner, each on
+source flow/noc_wires.tcl
+
+# Extracts the routed design, with the NoC's stand-ins where the level has
+# reserved tracks, and reads the result for every corner, each on
 # its own, since one read shared by the corners left fast hold a few ps off.
 # Returns the count of corners that miss setup or the hold floor, and of slew
 # and load violations.
 proc extract_and_report {round} {
-    global build corners rcx_rules eco_hold_floor
+    global build corners rcx_rules eco_hold_floor noc_layer
+    if {[info exists noc_layer]} {
+        add_noc_wires
+    }
     extract_parasitics -ext_model_file $rcx_rules
     write_spef $build/5_3_eco_$round.spef
+    if {[info exists noc_layer]} {
+        remove_noc_wires
+    }
     foreach corner $corners {
         read_spef -corner $corner $build/5_3_eco_$round.spef
     }

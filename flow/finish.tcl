@@ -23,6 +23,11 @@ write_db $build/6_final.odb
 write_def $build/final.def
 write_verilog $build/final.v
 
+# The engine's parasitics include the NoC's stand-ins on the reserved tracks.
+source flow/noc_wires.tcl
+if {[info exists noc_layer]} {
+    add_noc_wires
+}
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build/final.spef
 

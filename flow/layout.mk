@@ -74,7 +74,7 @@ build/%/5_1_grt.odb: build/%/4_cts.odb flow/route.tcl
 build/%/5_2_route.odb: build/%/5_1_grt.odb flow/route.tcl
 	STEP=detailed $(call layout_stage,$*,flow/route.tcl,5_2_route)
 
-build/%/5_3_eco.odb: build/%/5_2_route.odb flow/eco.tcl
+build/%/5_3_eco.odb: build/%/5_2_route.odb flow/eco.tcl flow/noc_wires.tcl $(ECO_HOOK)
 	$(call layout_stage,$*,flow/eco.tcl,5_3_eco)
 
 # ------------------------------------------------------------------------------
@@ -82,7 +82,7 @@ build/%/5_3_eco.odb: build/%/5_2_route.odb flow/eco.tcl
 # ------------------------------------------------------------------------------
 # The engine's GDS takes the tile's layout in place of its abstract.
 build/%/6_final.odb build/%/final.def build/%/final.v build/%/final.spef build/%/final.gds &: \
-		build/%/5_3_eco.odb flow/finish.tcl
+		build/%/5_3_eco.odb flow/finish.tcl flow/noc_wires.tcl
 	$(call layout_stage,$*,flow/finish.tcl,6_finish)
 
 build/engine/final.gds: build/tile/final.gds
