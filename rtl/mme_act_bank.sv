@@ -232,16 +232,29 @@ module mme_act_bank (
   // Assertions
   // ==========================================================================
 
+  // The checks start after four cycles of core reset. From a random
+  // power-up state core_rst can be low, or high for a cycle, before rst_n
+  // reaches it, while the pipelines still hold that state.
+  logic [2:0] reset_cycles = 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst && reset_cycles != 3'd4) begin
+      reset_cycles <= 3'd0;
+    end else if (core_rst && reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+  end
+
   // One user per bank
-  assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (core_rst !== 1'b0 || reset_cycles != 3'd4)
     (fill_hit & read_hit) == 2'b00);
 
   // Two macros per read, one without token B
-  assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (core_rst !== 1'b0 || reset_cycles != 3'd4)
     address_valid |-> ($countones(macro_ce[8*address_bank +: 8]) == (address_has_b ? 2 : 1)));
 
   // Control leads data by three
-  assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (core_rst !== 1'b0 || reset_cycles != 3'd4)
     (|select_a) == $past(request_valid, 2));
 
 endmodule

@@ -900,21 +900,32 @@ module mme_engine (
   // Assertions
   // ==========================================================================
 
-  // The checks stay off while the reset is still unknown at power-up
+  // The checks start after four cycles of core reset. From a random
+  // power-up state core_rst can be low, or high for a cycle, before rst_n
+  // reaches it, while the pipelines still hold that state.
+  logic [2:0] reset_cycles = 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst && reset_cycles != 3'd4) begin
+      reset_cycles <= 3'd0;
+    end else if (core_rst && reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+  end
 
   // Row stations two behind the head
   for (genvar r = 0; r < 4; r++) begin : g_lead_check
-    assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
+    assert property (@(posedge clk) disable iff (core_rst !== 1'b0 || reset_cycles != 3'd4)
       (row_bcast_valid[r] == $past(head_valid, 2))
       && (row_bcast_step[r] == $past(head_step, 2))
       && (row_bcast_data[r] == $past(head_bcast_data, 2)));
   end
 
   // Reports of all tiles together
-  assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (core_rst !== 1'b0 || reset_cycles != 3'd4)
     (head_code_free == 8'h00) || (head_code_free == 8'hff));
 
-  assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (core_rst !== 1'b0 || reset_cycles != 3'd4)
     (head_book_free == 8'h00) || (head_book_free == 8'hff));
 
 endmodule

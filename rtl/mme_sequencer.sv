@@ -689,18 +689,31 @@ module mme_sequencer (
   // Assertions
   // ==========================================================================
 
+  // The checks start after four cycles of core reset. From a random
+  // power-up state core_rst can be low, or high for a cycle, before rst_n
+  // reaches it, while the pipelines still hold that state.
+  logic [2:0] reset_cycles = 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst && reset_cycles != 3'd4) begin
+      reset_cycles <= 3'd0;
+    end else if (core_rst && reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+  end
+
   // No event overrun
-  assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (core_rst !== 1'b0 || reset_cycles != 3'd4)
     event_fire |-> !event_valid);
 
   // Requests into free buffers only
-  assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (core_rst !== 1'b0 || reset_cycles != 3'd4)
     codes_fire |-> (code_state[code_request] == BUFFER_FREE));
 
-  assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (core_rst !== 1'b0 || reset_cycles != 3'd4)
     book_fire |-> (book_state[book_request] == BUFFER_FREE));
 
-  assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (core_rst !== 1'b0 || reset_cycles != 3'd4)
     ((program_state == PROGRAM_TOKENS_WAIT) && !prologue) |-> (bank_request == !event_bank));
 
 endmodule

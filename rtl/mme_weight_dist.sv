@@ -131,12 +131,25 @@ module mme_weight_dist (
   // Assertions
   // ==========================================================================
 
+  // The checks start after four cycles of core reset. From a random
+  // power-up state core_rst can be low, or high for a cycle, before rst_n
+  // reaches it, while the pipelines still hold that state.
+  logic [2:0] reset_cycles = 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst && reset_cycles != 3'd4) begin
+      reset_cycles <= 3'd0;
+    end else if (core_rst && reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+  end
+
   // No queue overrun
-  assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (core_rst !== 1'b0 || reset_cycles != 3'd4)
     request_push |-> (queue_count != 3'd4));
 
   // No load into a half in use
-  assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (core_rst !== 1'b0 || reset_cycles != 3'd4)
     beat_taken |-> (head_kind ? code_loading[head_half] : book_loading[head_half]));
 
 endmodule
