@@ -5,6 +5,9 @@
 include = "signoff/engine.limits.toml"
 design  = "designs/engine.json"
 
+# The flat layout checks of the engine run far longer than a block's.
+patience = 4
+
 [files]
 synth = "build/engine/synth.v"
 def   = "build/engine/final.def"
@@ -104,6 +107,28 @@ reason = "the configuration is held while its request is up and is taken in clk 
 scheme = "qualified"
 from   = ["u_control.u_core.snapshot_count*"]
 reason = "the batch count is held while the acknowledge is up and is read in apb_clk only once the synchronized acknowledge arrives"
+
+# ------------------------------------------------------------------------------
+# Unused bits
+# ------------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["gather_data[24]", "gather_data[25]", "gather_data[26]", "gather_data[27]", "gather_data[28]", "gather_data[29]"]
+reason = "bits 29 to 24 of a gather request are reserved and driven to zero"
+
+[[allow]]
+what   = "unread_input"
+names  = ["route_data[56]", "route_data[57]", "route_data[58]", "route_data[59]",
+          "route_data[60]", "route_data[61]", "route_data[62]", "route_data[63]"]
+reason = "bits 63 to 56 of a route record are reserved and ignored"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_wdata[1]", "apb_wdata[2]", "apb_wdata[3]", "apb_wdata[4]", "apb_wdata[5]", "apb_wdata[6]",
+          "apb_wdata[7]", "apb_wdata[16]", "apb_wdata[17]", "apb_wdata[18]", "apb_wdata[19]", "apb_wdata[20]",
+          "apb_wdata[21]", "apb_wdata[22]", "apb_wdata[23]", "apb_wdata[24]", "apb_wdata[25]", "apb_wdata[26]",
+          "apb_wdata[27]", "apb_wdata[28]", "apb_wdata[29]", "apb_wdata[30]", "apb_wdata[31]"]
+reason = "no writable register field lies in these bits of CTRL or ERR_CLEAR, and writes to them are ignored"
 
 # ------------------------------------------------------------------------------
 # Power
