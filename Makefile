@@ -64,7 +64,7 @@ synth-engine: build/engine/synth.v
 # ------------------------------------------------------------------------------
 # Each step prints PASS or FAIL with its name. A step whose prerequisite
 # failed prints nothing, and .ci/run counts it as failed.
-TEST_STEPS := bench-tile bench-engine mutants-engine place-tile place-engine route-tile route-engine early-tile early-engine \
+TEST_STEPS := bench-tile bench-engine mutants-engine coverage-tile coverage-engine place-tile place-engine route-tile route-engine early-tile early-engine \
               equiv-tile equiv-engine check-floorplan scan-tile scan-engine xprop slvt
 
 test: $(addprefix test-,$(TEST_STEPS))
@@ -80,6 +80,9 @@ endef
 
 test-bench-%:
 	$(call step,bench-$*,signoff run signoff/$*.toml --only lock,design,bench)
+
+test-coverage-%:
+	$(call step,coverage-$*,signoff run signoff/$*.toml --only coverage --out build/signoff_coverage_$*)
 
 test-place-%: place-%
 	$(call step,place-$*,tail -5 build/$*/3_3_repair.log)
@@ -115,10 +118,13 @@ test-check-floorplan: check-floorplan
 # the engine's check of its levels needs the tile's run.
 signoff: clean
 	$(MAKE) build/tile/final.def build/tile/final.gds
-	signoff run signoff/tile.toml | tee build/signoff_tile.log
-	$(MAKE) build/engine/final.def build/engine/final.gds
-	signoff run signoff/engine.toml | tee build/signoff_engine.log
-	$(MAKE) -k check-floorplan check-scan-tile check-scan-engine check-xprop check-slvt check-flat check-busplan
+	signoff run signoff/tile.toml -j 4 | tee build/signoff_tile.log
+	$(MAKE) build/engine/final.def build/engine/final.gds views-engine
+	signoff run signoff/engine.toml -j 4 | tee build/signoff_engine.log
+	$(MAKE) -k check-floorplan check-scan-tile check-scan-engine check-xprop check-slvt check-flat check-busplan \
+	    check-clock check-bcast check-noc
+	grep -h '^SIGNOFF' build/signoff_tile.log build/signoff_engine.log
+	! grep -q '^SIGNOFF \(FAIL\|ERROR\)' build/signoff_tile.log build/signoff_engine.log
 
 # ------------------------------------------------------------------------------
 # Model

@@ -1,5 +1,5 @@
 # ==============================================================================
-# checks.mk : own checks of scan, resets, SLVT, flat timing and buses
+# checks.mk : own checks of scan, resets, timing, clocks and buses
 # ==============================================================================
 
 CHECKS := build/checks
@@ -24,7 +24,8 @@ BUS_LAYOUT           ?= build/engine/final.def
 BUS_PLACED_LAYOUT    ?= build/engine/3_place.odb
 
 .PHONY: check-scan-tile check-scan-engine check-xprop check-slvt check-flat check-flat-func \
-        check-flat-shift check-busplan
+        check-flat-shift check-busplan check-clock check-clock-tile check-clock-engine check-clock-flat \
+        check-bcast check-noc
 
 # ------------------------------------------------------------------------------
 # Scan shift
@@ -77,3 +78,48 @@ check-busplan:
 	    $(PNR) -exit -no_splash scripts/bus_plan_check.tcl > $(CHECKS)/bus_plan.log 2>&1 \
 	    || { cat $(CHECKS)/bus_plan.rpt || grep -E "bus plan|Error" $(CHECKS)/bus_plan.log; exit 1; }
 	cat $(CHECKS)/bus_plan.rpt
+
+# ------------------------------------------------------------------------------
+# Clock arrival
+# ------------------------------------------------------------------------------
+check-clock: check-clock-tile check-clock-engine check-clock-flat
+
+check-clock-tile check-clock-engine check-clock-flat: check-clock-%:
+	@mkdir -p $(CHECKS)
+	rm -f $(CHECKS)/clock_$*.rpt
+	LEVEL=$* REPORT=$(CHECKS)/clock_$*.rpt \
+	    ENGINE_NETLIST=$(FLAT_NETLIST_engine) TILE_NETLIST=$(FLAT_NETLIST_tile) \
+	    ENGINE_SPEF=$(FLAT_SPEF_engine) TILE_SPEF=$(FLAT_SPEF_tile) \
+	    $(PNR) -exit -no_splash scripts/clock_report.tcl > $(CHECKS)/clock_$*.log 2>&1 \
+	    || { grep -E "clock report: missing|ERROR|Error" $(CHECKS)/clock_$*.log; cat $(CHECKS)/clock_$*.rpt; exit 1; }
+	cat $(CHECKS)/clock_$*.rpt
+
+# ------------------------------------------------------------------------------
+# Broadcast latency
+# ------------------------------------------------------------------------------
+# Register stages from the bank read data to the lane operand registers
+BCAST_STAGES ?= 5
+
+check-bcast:
+	@mkdir -p $(CHECKS)
+	rm -f $(CHECKS)/bcast_latency.rpt
+	STAGES=$(BCAST_STAGES) REPORT=$(CHECKS)/bcast_latency.rpt \
+	    ENGINE_NETLIST=$(FLAT_NETLIST_engine) TILE_NETLIST=$(FLAT_NETLIST_tile) \
+	    $(PNR) -exit -no_splash scripts/bcast_latency.tcl > $(CHECKS)/bcast_latency.log 2>&1 \
+	    || { grep -E "broadcast latency: missing|ERROR|Error" $(CHECKS)/bcast_latency.log; cat $(CHECKS)/bcast_latency.rpt; exit 1; }
+	cat $(CHECKS)/bcast_latency.rpt
+
+# ------------------------------------------------------------------------------
+# NoC coupling
+# ------------------------------------------------------------------------------
+# The routed database, whose reserved M7 tracks get dummy wires
+NOC_LAYOUT ?= build/engine/6_final.odb
+
+check-noc:
+	@mkdir -p $(CHECKS)
+	rm -rf $(CHECKS)/noc_coupling.rpt $(CHECKS)/noc
+	LAYOUT=$(NOC_LAYOUT) OUT=$(CHECKS)/noc REPORT=$(CHECKS)/noc_coupling.rpt \
+	    TILE_NETLIST=$(FLAT_NETLIST_tile) TILE_SPEF=$(FLAT_SPEF_tile) \
+	    $(PNR) -exit -no_splash scripts/noc_coupling.tcl > $(CHECKS)/noc_coupling.log 2>&1 \
+	    || { grep -E "noc coupling: missing|ERROR|Error" $(CHECKS)/noc_coupling.log; cat $(CHECKS)/noc_coupling.rpt; exit 1; }
+	cat $(CHECKS)/noc_coupling.rpt
