@@ -14,8 +14,8 @@ cross a macro.
 All positions and lengths below are estimates from the floorplan
 (Ettringite-MME floorplan, sections 1 and 3). Positions are given from the
 south-west corner of the outline, with *x* to the east and *y* to the north.
-The figures of the routed engine are collected by the bus plan check
-(section 7), which has not run.
+The figures of the routed engine, measured by the bus plan check, are
+given in section 7.
 
 1. Buses
 ========
@@ -300,20 +300,58 @@ routed above a tile.
 7. Check on the routed engine
 =============================
 
-The bus plan check reads the routed engine and fills three columns for each
-segment of section 3. They are listed below with the rule that each must
-meet.
+The bus plan check reads the routed engine, traces every segment of section 3
+from its driving registers to its receivers and reports the figures below.
+It fails on any negative slack, on an unrouted net and on any engine shape on
+a NoC track. Paths counts the driver and receiver pairs, length is the
+Manhattan distance from a driver to its farthest receiver, repeaters gives
+the fewest and most buffers or inverters on one path, and M7 shapes counts
+the segment's wire shapes on M7, all of which lie on engine tracks.
+Slack is the worst setup slack at the slow corner with the layout's own
+extraction (``shift`` marks the scan nets, which are timed in that mode).
 
-=================  ==========================================================  ==========
-Column             Rule                                                        Figures
-=================  ==========================================================  ==========
-Slack (ps)         worst setup slack at the slow corner of the paths through   not run
-                   the segment, at least 0
-Repeaters found    buffers and inverters on the nets of the segment, recorded  not run
-                   against the expected count
-M7 tracks used     every M7 wire of the segment on an engine track, none on    not run
-                   the NoC tracks (0, 3, 6 and so on from the west edge)
-=================  ==========================================================  ==========
+====  ======  ===========  =================  =========  ========  =========  ==========
+ID    Paths   Length (um)  Layers used        Repeaters  Planned   M7 shapes  Slack (ps)
+====  ======  ===========  =================  =========  ========  =========  ==========
+B1    64      213          M2,M3,M4,M5,M6,M7  1 to 7     1         1144       133.4
+B2    35      229          M2,M3,M4,M5,M6,M7  0 to 7     0         9          419.7
+B3    160     183          M2,M3,M4,M5,M6,M7  3 to 7     0         464        405.4
+B4    320     95           M2,M3,M4,M5,M6,M7  2 to 4     0         378        489.1
+B5    640     151          M2,M3,M4,M5,M6,M7  2 to 6     0 or 1    851        306.3
+L1    310     247          M2,M3,M4,M5,M6,M7  0 to 7     1         607        251.8
+L2    275     114          M2,M3,M4,M5,M6,M7  1 to 5     0         248        468.8
+L3    273     282          M2,M3,M4,M5,M6,M7  1 to 9     1         1201       368.1
+L4    1125    160          M2,M3,M4,M5,M6,M7  0 to 5     0         411        467.4
+L5    1112    306          M2,M3,M4,M5,M6,M7  1 to 9     0 or 1    2428       291.5
+R1    273     577          M2,M3,M4,M5,M6,M7  1 to 10    0 or 1    1112       243.3
+R2    302     198          M2,M3,M4,M5,M6,M7  0 to 7     0         114        414.4
+R3    159     150          M2,M3,M4,M5,M6,M7  0 to 4     0         27         487.3
+R4    153     75           M2,M3,M4,M5,M6,M7  0 to 5     1         18         436.3
+R5    278     147          M2,M3,M4,M5,M6,M7  1 to 6     0         222        410.6
+R6    10      394          M2,M3,M4,M5,M6,M7  5 to 8     1         105        284.3
+A1    382     75           M2,M3,M4,M5,M6,M7  0 to 4     1         21         475.5
+A2    4096    550          M2,M3,M4,M5,M6,M7  3 to 15    2 to 4    112856     259.0
+Q1    1046    108          M2,M3,M4,M5,M6,M7  0 to 7     2         150        269.7
+Q2    249     184          M2,M3,M4,M5,M6,M7  0 to 8     2         1419       257.4
+Q3    98      46           M2,M3,M4,M5        0 to 4     1         0          281.9
+Q4    111     106          M2,M3,M4,M5,M6,M7  0 to 5     2         54         336.0
+Q5    140     26           M2,M3,M4,M5        0 to 5     2         0          237.5
+Q6    40      162          M2,M3,M4,M5,M6,M7  0 to 6     0         42         195.0
+T1    1       188          M2,M3,M4,M5,M6,M7  5          1         3          445.4
+T2    1317    398          M2,M3,M4,M5,M6,M7  1 to 11    tree      3558       199.9
+E1    8482    695          M2,M3,M4,M5,M6,M7  1152       tree      90         shift
+C1    64      613          M2,M3,M4,M5,M6,M7  1 to 20    2 or 3    450        shift
+====  ======  ===========  =================  =========  ========  =========  ==========
 
-The check has not run, so no figure in these columns has been measured. The
-lengths, repeater counts and margins above remain estimates until it does.
+The figures come from the routed engine of commit 72c3304, which leaves all
+2,135 reserved M7 tracks empty. Every segment meets timing, the tightest
+being B1 at 133 ps. Three segments are longer than planned, because only
+the broadcast stations are held to their places by regions: R1 (577 um
+against up to 170 um) and L5 (306 um against up to 170 um) reach across a
+row from stations that the placer moved toward the spine's middle, and A2
+spreads over both pin channels (550 um against about 225 um). Their slack
+still exceeds 240 ps. The sequencer links came out shorter than planned,
+since the placer drew their far ends toward the sequencer. The repeater
+counts exceed the plan on most segments, because the layout's repair also
+buffers for slew, hold and fanout, and A2 carries the hold buffers of the
+macro inputs.

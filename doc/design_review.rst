@@ -237,9 +237,11 @@ The findings of the second review are listed below.
        timed, so the coupling and load they add to the neighbouring engine
        wires are missing from its timing model.
      - serious
-     - Clock nets are kept off M7. The timing model is to be built with dummy
-       wires on the reserved tracks.
-     - Open, no run covers it yet
+     - Clock nets are kept off M7. The ECO stage and the final extraction of
+       the engine add a grounded stand-in wire on every reserved track, so
+       the repairs and the timing views carry the NoC's load.
+     - NoC coupling check: grounded wires meet timing. The Miller bounds
+       (2 for setup, 0 for hold) still fail and stay open
    * - F4
      - After a reset of one domain alone the core lost its configuration
        while CTRL still held it, so the engine ran with values that software

@@ -17,9 +17,9 @@ ci-1        93f0317  engine  placement       +24.9   0         -       -        
 mutants-1   7cc29f3  engine  mutants (fail)  -       -         -       -         -      -         mutants_first.rst
 mutants-2   bfe5432  engine  mutants 21/30   -       -         -       -         -      -         mutants_first.rst
 mutants-3   3d375f3  engine  mutants 26/30   -       -         -       -         -      -         mutants_first.rst
-route-1     24bc65f  tile    detailed route  -       -         -       0         8      17,146    route_first.rst
-route-2     784a9f4  tile    final GDS       +19.2   0         +8.9    0         0      17,146    route_first.rst
-route-2     784a9f4  engine  final GDS       +30.3   0         +7.0    0         0      278,246   route_first.rst
-route-3     f858959  tile    final GDS       +21.9   0         +8.6    0         0      17,146    route_first.rst
-route-3     f858959  engine  final GDS       +5.5    0         +12.1   0         0      278,246   route_first.rst
+route-1     24bc65f  tile    detailed route  -       -         -       0         8      17,190    route_first.rst
+route-2     784a9f4  tile    final GDS       +19.2   0         +8.9    0         0      17,190    route_first.rst
+route-2     784a9f4  engine  final GDS       +30.3   0         +7.0    0         0      278,611   route_first.rst
+route-3     f858959  tile    final GDS       +21.9   0         +8.6    0         0      17,190    route_first.rst
+route-3     f858959  engine  final GDS       +5.5    0         +12.1   0         0      278,611   route_first.rst
 ==========  =======  ======  ==============  ======  ========  ======  ========  =====  ========  ===================

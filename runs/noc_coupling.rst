@@ -1,0 +1,80 @@
+=====================================
+NoC wires beside the engine's M7 wires
+=====================================
+
+The chip routes its NoC on every third M7 track across the engine, so every
+engine wire on M7 has a NoC wire on one side. The routed engine of f858959
+was timed without them. The NoC coupling check (``make check-noc``) now
+adds a dummy wire of minimum width over the full height of each reserved
+track, extracts the engine again and times it flat with its eight tiles in
+``func`` mode. The timer has no crosstalk delay, so the coupling to the NoC
+wires is grounded as extracted, doubled (Miller factor 2, a NoC wire
+switching against the engine wire, for setup) and dropped (Miller factor 0,
+switching with it, for hold). The wires shield the engine wires from each
+other in all three cases.
+
+1. First run
+============
+
+On the routed engine of f858959 the check added 18,725 fF of coupling to
+6,343 engine nets, or 13,182 fF once grounded. Grounded, the slow-corner
+setup slack fell from +5.5 to -4.8 ps, on the bank read path from
+``u_act_bank.g_macro[2]`` to the broadcast head, whose repeaters' loads
+rose from about 6 to about 8.4 fF.
+
+2. Stand-ins in the flow
+========================
+
+The ECO stage and the final extraction of the engine now add a stand-in
+wire without pins on each reserved track before they extract, and remove
+them before any routing (1a753f2). The extraction takes wires without pins
+as grounded metal, so the repair rounds and the engine's parasitics carry
+the grounded NoC load. The ECO rounds then stopped sizing at +1.0 ps,
+because the layout tool's repair judged further steps too costly in area.
+A hook that raises the repair's price of the period (``tools/``) let them
+end at +3.7 ps.
+
+The engine's ECO stage ended with::
+
+    eco 0 slow  setup     8.6 tns       0.0 hold    20.8 tns       0.0
+    eco 0 fast  setup   189.7 tns       0.0 hold    -1.4 tns      -1.4
+    eco 1 slow  setup   -36.6 tns    -229.8 hold    26.9 tns       0.0
+    eco 2 slow  setup     3.7 tns       0.0 hold    26.9 tns       0.0
+    eco 2 fast  setup   186.4 tns       0.0 hold    12.1 tns       0.0
+    eco: 2 rounds, 0 routing violations
+
+The first round's 996 hold buffers, for the 50 ps hold time of the SRAM
+inputs at the fast corner, rerouted nets near the bank read paths and cost
+setup, which the second round recovered.
+
+3. Results
+==========
+
+The worst slacks of the check, in ps, are listed below for the engine of
+f858959 and for that of 72c3304 (ECO with stand-ins).
+
+==========  ======  ==========  ========  ==========  ==========  ==========
+Engine      Corner  Check       Without   Grounded    Miller 2    Miller 0
+==========  ======  ==========  ========  ==========  ==========  ==========
+f858959     SS      setup       +5.5      -4.8        -161.3      +7.5
+f858959     FF      hold        +8.6      +8.6        +8.6        +2.9
+72c3304     SS      setup       +11.3     +3.7        -161.3      +11.6
+72c3304     FF      hold        +5.7      +8.6        +8.6        -7.1
+==========  ======  ==========  ========  ==========  ==========  ==========
+
+The grounded case, the design review's model of the NoC neighbours, now
+meets timing. The Miller bounds do not. At factor 2 the worst path runs from
+``u_tile_7/u_results.result_data[21]`` to the row 3 result station through
+seven BUFx2 repeaters on M7, whose loads rise from about 5.5 to 16 fF. At
+factor 0 the worst hold is the fast-corner path from the port
+``act_data[16]`` to its port register (-7.1 ps).
+
+4. Open
+=======
+
+The Miller bounds are pessimistic, since they switch every NoC wire against
+every engine wire at once, but no crosstalk-aware timer is at hand to
+replace them, and the repairs do not yet use them. The item stays open as
+``noc_m7_coupling``. The tiles' own M6 wires under the NoC are not modelled,
+since the tile parasitics come from the tile alone, and shift mode was not
+run with the dummy wires.
