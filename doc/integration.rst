@@ -2,8 +2,8 @@
 Ettringite-MME integration notes
 ================================
 
-Ettringite-MME is delivered as one hard macro, ``mme_engine``, of about
-425 um by 680 um, with all signal pins on its north edge, where the NoC
+Ettringite-MME is delivered as one hard macro, ``mme_engine``, of
+409.806 um by 679.860 um (278,611 um2), with all signal pins on its north edge, where the NoC
 router abuts. The chip carries 48 engines. These notes give what the chip
 team needs to place, connect, time and test one of them. Figures that no run
 has measured yet are marked as not yet measured.
@@ -36,9 +36,13 @@ The engine is placed so that its north edge faces the router. Every third M7
 track across the whole engine, counted from the first M7 track at its west
 edge, is reserved for NoC wires that cross it. These tracks are empty in the
 layout and open in the abstract. The other M7 tracks, and all layers from
-M1 to M6, belong to the engine. The timing model does not yet account for
-wires on the reserved tracks (Ettringite-MME design review, finding F3), and
-clock nets of the engine are kept off M7.
+M1 to M6, belong to the engine. The engine's parasitics and timing model
+include a grounded wire of minimum width on every reserved track, and clock
+nets of the engine are kept off M7. The coupling of switching NoC wires is
+not covered (Ettringite-MME design review, finding F3): at a Miller factor
+of 2 on every NoC wire the engine misses setup by 161 ps, and at 0 it misses
+hold by 7 ps, so the chip must keep its NoC wires from switching against the
+engine's long M7 wires or time them together with it.
 
 3. Ports and budgets
 ====================
@@ -65,9 +69,11 @@ port registers are clocked within 30 ps of the mean arrival.
 
 ``clk`` runs at 1.35 GHz and ``apb_clk`` at 100 MHz, asynchronous to each
 other. Both run at 200 MHz in the ``shift`` mode. The insertion delay of
-``clk`` from its pin to the mean arrival at the engine registers is not yet
-measured. It will be given here from the first routed run, and the chip must
-then align the clock of the NoC router at its registers to that delay.
+``clk`` from its pin to the mean arrival at the engine registers is 476 ps at
+the slow corner and 342 ps at the fast corner, with the input driver of
+section 3 (clock report of 72c3304). The port registers lie within 11 ps of
+that mean. The chip must align the clock of the NoC router at its registers
+to that delay.
 
 5. Resets
 =========
@@ -111,4 +117,5 @@ not yet measured.
 Scan is full, with 37 chains, each within one clock domain, on ``scan_in``
 and ``scan_out``. ``scan_en`` is held low in functional mode. The chain
 assignment is given in Ettringite-MME clocks, resets and test, section 4.
-The chain lengths are not yet measured.
+The 32 tile chains hold 1,280 or 1,281 flops each, the four spine chains
+on ``clk`` 2,087 or 2,088, and the ``apb_clk`` chain 83.

@@ -1,6 +1,6 @@
-=====================================
+======================================
 NoC wires beside the engine's M7 wires
-=====================================
+======================================
 
 The chip routes its NoC on every third M7 track across the engine, so every
 engine wire on M7 has a NoC wire on one side. The routed engine of f858959

@@ -22,4 +22,14 @@ route-2     784a9f4  tile    final GDS       +19.2   0         +8.9    0        
 route-2     784a9f4  engine  final GDS       +30.3   0         +7.0    0         0      278,611   route_first.rst
 route-3     f858959  tile    final GDS       +21.9   0         +8.6    0         0      17,190    route_first.rst
 route-3     f858959  engine  final GDS       +5.5    0         +12.1   0         0      278,611   route_first.rst
+noc-1       f858959  engine  flat, NoC       -4.8    -21.3     +8.6    -         -      278,611   noc_coupling.rst
+route-4     72c3304  engine  final GDS       +3.7    0         +12.1   0         0      278,611   noc_coupling.rst
+signoff-1   f858959  tile    sign-off FAIL   +20.0   0         +8.1    -         0      17,190    signoff_first.rst
+signoff-2   72c3304  tile    SIGNOFF PASS    +20.0   0         +8.1    -         0      17,190    signoff_first.rst
+signoff-3   72c3304  engine  sign-off FAIL   +11.7   0         +10.2   -         0      278,611   signoff_first.rst
 ==========  =======  ======  ==============  ======  ========  ======  ========  =====  ========  ===================
+
+The WNS of noc-1 and route-4 is that of flat timing with the NoC wires
+grounded. The sign-off rows give the sign-off command's own figures, and
+signoff-3 combines the whole run, ended in its DRC step, with the layout
+checks run again on their own.
