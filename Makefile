@@ -122,7 +122,7 @@ signoff: clean
 	$(MAKE) build/engine/final.def build/engine/final.gds views-engine
 	signoff run signoff/engine.toml -j 4 | tee build/signoff_engine.log
 	$(MAKE) -k check-floorplan check-scan-tile check-scan-engine check-xprop check-slvt check-flat check-busplan \
-	    check-clock check-bcast check-noc
+	    check-clock check-bcast check-noc check-ir
 	grep -h '^SIGNOFF' build/signoff_tile.log build/signoff_engine.log
 	! grep -q '^SIGNOFF \(FAIL\|ERROR\)' build/signoff_tile.log build/signoff_engine.log
 

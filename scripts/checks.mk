@@ -25,7 +25,7 @@ BUS_PLACED_LAYOUT    ?= build/engine/3_place.odb
 
 .PHONY: check-scan-tile check-scan-engine check-xprop check-slvt check-flat check-flat-func \
         check-flat-shift check-busplan check-clock check-clock-tile check-clock-engine check-clock-flat \
-        check-bcast check-noc
+        check-bcast check-noc check-ir
 
 # ------------------------------------------------------------------------------
 # Scan shift
@@ -123,3 +123,26 @@ check-noc:
 	    $(PNR) -exit -no_splash scripts/noc_coupling.tcl > $(CHECKS)/noc_coupling.log 2>&1 \
 	    || { grep -E "noc coupling: missing|ERROR|Error" $(CHECKS)/noc_coupling.log; cat $(CHECKS)/noc_coupling.rpt; exit 1; }
 	cat $(CHECKS)/noc_coupling.rpt
+
+# ------------------------------------------------------------------------------
+# IR drop at the tile landings
+# ------------------------------------------------------------------------------
+# Each tile's power is drawn evenly at the engine's via landings on its
+# supply straps; the instance powers come from the engine's sign-off power
+# step and the tile's power from its own sign-off run. IR_TILE_SCALE scales
+# the tile power, for the negative test.
+IR_LAYOUT      ?= build/engine/6_final.odb
+IR_INSTANCES   ?= build/signoff/engine/power/instances.tsv
+IR_TILE_REPORT ?= build/signoff/tile/report.json
+IR_TILE_SCALE  ?= 1.0
+
+check-ir:
+	@mkdir -p $(CHECKS)/ir
+	rm -f $(CHECKS)/ir_tiles.rpt
+	python3 scripts/ir_inputs.py --config signoff/engine.toml --limits signoff/engine.limits.toml \
+	    --tile-report $(IR_TILE_REPORT) --instances $(IR_INSTANCES) --tile-scale $(IR_TILE_SCALE) \
+	    --out $(CHECKS)/ir/inputs.tcl
+	LAYOUT=$(IR_LAYOUT) INPUTS=$(CHECKS)/ir/inputs.tcl OUT=$(CHECKS)/ir REPORT=$(CHECKS)/ir_tiles.rpt \
+	    $(PNR) -exit -no_splash scripts/ir_tiles.tcl > $(CHECKS)/ir_tiles.log 2>&1 \
+	    || { grep -E "ir tiles: missing|ERROR|Error" $(CHECKS)/ir_tiles.log; cat $(CHECKS)/ir_tiles.rpt; exit 1; }
+	cat $(CHECKS)/ir_tiles.rpt
