@@ -60,7 +60,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_89
 # ------------------------------------------------------------------------------
 # The tiles' supply pins are their M6 straps. The M7 straps cross them and
 # drop a via stack at every crossing.
-define_pdn_grid -name tile -voltage_domains CORE -macro -cells $tile_master -halo {0 0}
+define_pdn_grid -name tile -voltage_domains CORE -macro -cells $tile_master -halo $tile_pdn_halo
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch $cut_pitch_67
 
 # ------------------------------------------------------------------------------

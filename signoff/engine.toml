@@ -141,9 +141,10 @@ reason = "no writable register field lies in these bits of CTRL or ERR_CLEAR, an
 # Power
 # ------------------------------------------------------------------------------
 # The supplies come in at bumps on a 43.2 um grid for each rail, VSS offset by
-# half a pitch both ways. Each bump feeds its M9 strap at three points, 6 um
-# apart under the pad. The points follow the M9 straps, which run on a 21.6 um
-# pitch from the core origin, and the outline that the floorplan fixes.
+# half a pitch both ways. Each bump feeds the M9 strap under its centre at
+# three points, 6 um apart under the pad, and no other strap that the pad
+# covers. The points follow the M9 straps, which run on a 10.8 um pitch from
+# the core origin, and the outline that the floorplan fixes.
 [power]
 mode = "func"
 

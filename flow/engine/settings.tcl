@@ -131,17 +131,25 @@ set strap6_pitch    5.4
 set sram_halo       {0.54 0 0.54 0}
 set sram_strap_pitch 3.6
 set sram_strap_offset 1.2
-# M7 straps are one track wide and sit on engine tracks only. Their pitch is
-# a whole number of three-track groups, so each stays clear of the NoC.
+# M7 straps are one track wide and sit on engine tracks only: a VSS and VDD
+# pair on the two engine tracks of every third three-track group, so each
+# stays clear of the NoC and two of three engine tracks stay free. The close
+# pitch keeps the lateral runs on these thin straps short: each tile draws
+# its 121 mA through them.
 set strap7_width    0.032
-set strap7_pitch    5.76
-set strap8_width    1.6
-set strap8_spacing  1.6
-set strap8_pitch    10.8
-set strap9_width    1.6
-set strap9_spacing  1.6
-set strap9_pitch    21.6
+set strap7_pitch    0.576
+# M8 and M9 carry only supply. Their straps stay under the deck's 2 um
+# maximum width and 1 um wide-metal spacing.
+set strap8_width    1.8
+set strap8_spacing  1.2
+set strap8_pitch    6.0
+set strap9_width    1.8
+set strap9_spacing  1.4
+set strap9_pitch    10.8
 set pin_layer_power M9
+# The spine's own straps stop this far from each tile's sides, so that no
+# M6-M7 via of the close M7 straps stands beside the tile's edge pins.
+set tile_pdn_halo   {0.6 0}
 set cut_pitch_67    0.078
 set cut_pitch_78    0.078
 set cut_pitch_89    0.114
