@@ -186,6 +186,20 @@ foreach net_name {VDD VSS} {
     foreach point $points {
         lassign $point layer_name x y
         if {$layer_name ne "M9"} { error "ir tiles: feed point on $layer_name, where only M9 is read" }
+        set px [expr {round($x * $dbu)}]
+        set py [expr {round($y * $dbu)}]
+        set on_wire 0
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia] && [[$box getTechLayer] getName] eq "M9" && $px >= [$box xMin] && $px <= [$box xMax]
+                        && $py >= [$box yMin] && $py <= [$box yMax]} {
+                    set on_wire 1
+                    break
+                }
+            }
+            if {$on_wire} { break }
+        }
+        if {!$on_wire} { error "ir tiles: missing an M9 wire of $net_name under the feed point $x $y" }
         puts $sink "$x, $y, $strap9_width, $volts"
     }
     close $sink
