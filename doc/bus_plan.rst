@@ -248,10 +248,10 @@ Total                                             2,005
 Vertical segments longer than about 200 um are planned on M7 and shorter
 ones on M5. The spine is 185 um wide. M7 has 2,890 tracks over it at a pitch
 of 64 nm, and every third one belongs to the NoC, which leaves 1,927 to the
-engine, or about 1,880 after the one-track supply straps. M5 has 3,854
-tracks at a pitch of 48 nm, about 3,500 after its supply straps. The long
-runs therefore take about 48% of the engine tracks of M7, and the rest about
-32% of M5. Clock nets stay off M7 and run on M4 to M6.
+engine, or about 1,285 after the one-track supply straps, which take the
+engine track pair of every third group. M5 has 3,854 tracks at a pitch of
+48 nm, about 3,500 after its supply straps. The long runs therefore take
+about 70% of the engine tracks of M7 left free, and the rest about 32% of M5. Clock nets stay off M7 and run on M4 to M6.
 
 The row taps of one row and one side carry about 255 wires (B5, L5, R1 and
 ``scan_en``). A row band of 162 um holds 2,531 tracks of M6, so the taps take
@@ -313,45 +313,44 @@ extraction (``shift`` marks the scan nets, which are timed in that mode).
 ====  ======  ===========  =================  =========  ========  =========  ==========
 ID    Paths   Length (um)  Layers used        Repeaters  Planned   M7 shapes  Slack (ps)
 ====  ======  ===========  =================  =========  ========  =========  ==========
-B1    64      213          M2,M3,M4,M5,M6,M7  1 to 7     1         1144       133.4
-B2    35      229          M2,M3,M4,M5,M6,M7  0 to 7     0         9          419.7
-B3    160     183          M2,M3,M4,M5,M6,M7  3 to 7     0         464        405.4
-B4    320     95           M2,M3,M4,M5,M6,M7  2 to 4     0         378        489.1
-B5    640     151          M2,M3,M4,M5,M6,M7  2 to 6     0 or 1    851        306.3
-L1    310     247          M2,M3,M4,M5,M6,M7  0 to 7     1         607        251.8
-L2    275     114          M2,M3,M4,M5,M6,M7  1 to 5     0         248        468.8
-L3    273     282          M2,M3,M4,M5,M6,M7  1 to 9     1         1201       368.1
-L4    1125    160          M2,M3,M4,M5,M6,M7  0 to 5     0         411        467.4
-L5    1112    306          M2,M3,M4,M5,M6,M7  1 to 9     0 or 1    2428       291.5
-R1    273     577          M2,M3,M4,M5,M6,M7  1 to 10    0 or 1    1112       243.3
-R2    302     198          M2,M3,M4,M5,M6,M7  0 to 7     0         114        414.4
-R3    159     150          M2,M3,M4,M5,M6,M7  0 to 4     0         27         487.3
-R4    153     75           M2,M3,M4,M5,M6,M7  0 to 5     1         18         436.3
-R5    278     147          M2,M3,M4,M5,M6,M7  1 to 6     0         222        410.6
-R6    10      394          M2,M3,M4,M5,M6,M7  5 to 8     1         105        284.3
-A1    382     75           M2,M3,M4,M5,M6,M7  0 to 4     1         21         475.5
-A2    4096    550          M2,M3,M4,M5,M6,M7  3 to 15    2 to 4    112856     259.0
-Q1    1046    108          M2,M3,M4,M5,M6,M7  0 to 7     2         150        269.7
-Q2    249     184          M2,M3,M4,M5,M6,M7  0 to 8     2         1419       257.4
-Q3    98      46           M2,M3,M4,M5        0 to 4     1         0          281.9
-Q4    111     106          M2,M3,M4,M5,M6,M7  0 to 5     2         54         336.0
-Q5    140     26           M2,M3,M4,M5        0 to 5     2         0          237.5
-Q6    40      162          M2,M3,M4,M5,M6,M7  0 to 6     0         42         195.0
-T1    1       188          M2,M3,M4,M5,M6,M7  5          1         3          445.4
-T2    1317    398          M2,M3,M4,M5,M6,M7  1 to 11    tree      3558       199.9
-E1    8482    695          M2,M3,M4,M5,M6,M7  1152       tree      90         shift
-C1    64      613          M2,M3,M4,M5,M6,M7  1 to 20    2 or 3    450        shift
+B1    64      213          M2,M3,M4,M5,M6,M7  0 to 7     1         1354       151.9
+B2    36      241          M2,M3,M4,M5,M6,M7  0 to 6     0         21         425.8
+B3    160     183          M2,M3,M4,M5,M6,M7  4 to 6     0         387        433.5
+B4    320     95           M2,M3,M4,M5,M6,M7  2 to 4     0         303        463.0
+B5    640     152          M2,M3,M4,M5,M6,M7  2 to 6     0 or 1    825        302.8
+L1    306     195          M2,M3,M4,M5,M6,M7  0 to 6     1         474        227.8
+L2    276     139          M2,M3,M4,M5,M6,M7  1 to 4     0         240        490.2
+L3    273     303          M2,M3,M4,M5,M6,M7  0 to 9     1         1231       401.7
+L4    1120    197          M2,M3,M4,M5,M6,M7  0 to 5     0         409        457.1
+L5    1112    316          M2,M3,M4,M5,M6,M7  1 to 7     0 or 1    1825       298.2
+R1    273     532          M2,M3,M4,M5,M6,M7  1 to 11    0 or 1    882        278.7
+R2    302     187          M2,M3,M4,M5,M6,M7  0 to 7     0         75         413.0
+R3    156     134          M2,M3,M4,M5,M6,M7  0 to 4     0         6          478.8
+R4    152     94           M2,M3,M4,M5,M6,M7  0 to 6     1         6          414.7
+R5    277     170          M2,M3,M4,M5,M6,M7  0 to 5     0         279        424.0
+R6    10      349          M2,M3,M4,M5,M6,M7  3 to 6     1         165        319.3
+A1    387     104          M2,M3,M4,M5,M6,M7  0 to 3     1         42         512.0
+A2    4096    521          M2,M3,M4,M5,M6,M7  3 to 17    2 to 4    75331      238.9
+Q1    1047    96           M2,M3,M4,M5,M6,M7  0 to 7     2         561        266.2
+Q2    264     190          M2,M3,M4,M5,M6,M7  0 to 10    2         1005       258.3
+Q3    100     35           M2,M3,M4,M5        0 to 5     1         0          260.1
+Q4    113     96           M2,M3,M4,M5,M6     0 to 4     2         0          351.2
+Q5    142     39           M2,M3,M4,M5        0 to 6     2         0          208.7
+Q6    40      165          M2,M3,M4,M5,M6,M7  0 to 5     0         27         231.6
+T1    1       187          M2,M3,M4,M5,M6     6          1         0          428.6
+T2    1317    411          M2,M3,M4,M5,M6,M7  1 to 9     tree      1587       257.0
+E1    8482    695          M2,M3,M4,M5,M6,M7  975        tree      78         shift
+C1    64      613          M2,M3,M4,M5,M6,M7  1 to 15    2 or 3    403        shift
 ====  ======  ===========  =================  =========  ========  =========  ==========
 
-The figures come from the routed engine of commit 72c3304, which leaves all
-2,135 reserved M7 tracks empty. Every segment meets timing, the tightest
-being B1 at 133 ps. Three segments are longer than planned, because only
-the broadcast stations are held to their places by regions: R1 (577 um
-against up to 170 um) and L5 (306 um against up to 170 um) reach across a
-row from stations that the placer moved toward the spine's middle, and A2
-spreads over both pin channels (550 um against about 225 um). Their slack
-still exceeds 240 ps. The sequencer links came out shorter than planned,
-since the placer drew their far ends toward the sequencer. The repeater
-counts exceed the plan on most segments, because the layout's repair also
-buffers for slew, hold and fanout, and A2 carries the hold buffers of the
-macro inputs.
+The figures are those of the bus plan check's report on the routed engine
+of commit 30e52f6, which leaves all 2,135 reserved M7 tracks empty. Every segment meets timing, the tightest being B1 at 152 ps. Three
+segments are longer than planned, because only the broadcast stations are
+held to their places by regions: R1 (532 um against up to 170 um) and L5
+(316 um against up to 170 um) reach across a row from stations that the
+placer moved toward the spine's middle, and A2 spreads over both pin
+channels (521 um against about 225 um). Their slack still exceeds 230 ps.
+The sequencer links came out shorter than planned, since the placer drew
+their far ends toward the sequencer. The repeater counts exceed the plan on
+most segments, because the layout's repair also buffers for slew, hold and
+fanout, and A2 carries the hold buffers of the macro inputs.

@@ -223,9 +223,16 @@ the width of the spine. Clock nets are kept off M7.
 The tile grid consists of M1 and M2 rails with M5 and M6 straps, and the
 supply pins of the tile are its M6 straps. The engine grid adds M8 and M9
 straps over the whole outline and reaches the M6 straps of the tiles through
-M7 via stacks. M7 carries no wide strap, because two thirds of its tracks
-belong to the engine and the rest to the NoC. Power crosses M7 only in via stacks
-or in straps one track wide on engine tracks.
+M7. M7 carries no wide strap, because two thirds of its tracks belong to the
+engine and the rest to the NoC. Power crosses M7 only in straps one track
+wide on engine tracks: a VSS and VDD pair on the two engine tracks of every
+third three-track group (0.576 um), across the whole outline. Each tile draws
+about 121 mA through these thin straps, so their runs from an M8 strap to a
+tile strap must stay short; at a 5.76 um pitch they held most of a 5% drop.
+M8 straps are 1.8 um wide on a 6.0 um pitch and M9 straps 1.8 um wide on a
+10.8 um pitch, below the 2 um maximum width of the rules. The spine's own
+straps stop 0.6 um from each tile's sides, which keeps the M6-M7 vias of the
+close M7 straps away from the tile's edge pins.
 
 The static IR analysis is fed at points on M9 at a bump pitch, not over each
 strap. The limit of 3% per rail is shared out as 2% for the engine, measured

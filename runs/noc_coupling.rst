@@ -60,6 +60,8 @@ f858959     SS      setup       +5.5      -4.8        -161.3      +7.5
 f858959     FF      hold        +8.6      +8.6        +8.6        +2.9
 72c3304     SS      setup       +11.3     +3.7        -161.3      +11.6
 72c3304     FF      hold        +5.7      +8.6        +8.6        -7.1
+30e52f6     SS      setup       +10.9     +4.8        -186.3      +10.3
+30e52f6     FF      hold        +3.0      +8.6        +8.6        -13.7
 ==========  ======  ==========  ========  ==========  ==========  ==========
 
 The grounded case, the design review's model of the NoC neighbours, now
@@ -68,6 +70,14 @@ meets timing. The Miller bounds do not. At factor 2 the worst path runs from
 seven BUFx2 repeaters on M7, whose loads rise from about 5.5 to 16 fF. At
 factor 0 the worst hold is the fast-corner path from the port
 ``act_data[16]`` to its port register (-7.1 ps).
+
+The engine of 30e52f6 has M7 supply straps every 0.576 um in place of every
+5.76 um, so its own M7 wires share two thirds of the engine tracks that they
+had, and more of them run beside a NoC track: the check added 14,847 fF of
+coupling to 5,049 engine nets (9,644 fF grounded). The grounded case meets
+timing (+4.8 ps). The Miller bounds fail by more: the same row 3 result path
+from ``u_tile_7`` at factor 2 (-186.3 ps) and the port path from
+``act_data[188]`` at factor 0 (-13.7 ps).
 
 4. Open
 =======

@@ -27,9 +27,12 @@ route-4     72c3304  engine  final GDS       +3.7    0         +12.1   0        
 signoff-1   f858959  tile    sign-off FAIL   +20.0   0         +8.1    -         0      17,190    signoff_first.rst
 signoff-2   72c3304  tile    SIGNOFF PASS    +20.0   0         +8.1    -         0      17,190    signoff_first.rst
 signoff-3   72c3304  engine  sign-off FAIL   +11.7   0         +10.2   -         0      278,611   signoff_first.rst
+route-5     30e52f6  engine  final GDS       +4.8    0         +12.0   0         0      278,611   signoff_first.rst
+signoff-4   30e52f6  engine  SIGNOFF OPEN    +13.7   0         +9.0    -         0      278,611   signoff_first.rst
 ==========  =======  ======  ==============  ======  ========  ======  ========  =====  ========  ===================
 
 The WNS of noc-1 and route-4 is that of flat timing with the NoC wires
 grounded. The sign-off rows give the sign-off command's own figures, and
 signoff-3 combines the whole run, ended in its DRC step, with the layout
-checks run again on their own.
+checks run again on their own. signoff-4 left only ir open (bump points off
+the new M9 straps); its IR step alone passed at 6fbfa28.

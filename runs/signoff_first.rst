@@ -136,3 +136,49 @@ Slack, corners, electrical, power   passed
 The clocks check passed as well (16 of 16 items). This run's routing check
 and its IR drop on VSS had not ended when this record was written, so it
 gave no verdict here, and its ``--record`` figures were not yet written.
+
+5. Engine on a new power grid (30e52f6)
+=======================================
+
+Cause. The engine's IR step draws each tile's whole current at one node on
+each of its M6 supply straps, at the tile's centre. On the 72c3304 grid the
+own check with the tile power spread evenly over the engine's via landings
+on the tile straps (``make check-ir``) still read 5.33% VDD and 4.59% VSS
+at the worst landings: the one-track M7 straps on a 5.76 um pitch, and the
+tile straps at the top and bottom edges far from a same-net M8 strap.
+
+Trials. The grid was rebuilt on the routed 72c3304 database in a scratch
+session and judged by the own check (worst tile landing, VDD / VSS):
+
+==============================================================  ================
+Grid                                                            Worst landing
+==============================================================  ================
+As built (M7 5.76 um, M8 1.6 / 10.8 um, M9 1.6 / 21.6 um)       5.33% / 4.59%
+M7 every 0.576 um                                               1.20% / 2.89%
+and M8 2.0 um on 10.8 um                                        1.10% / 2.62%
+and M8 2.0 um on 6.0 um                                         0.64% / 2.08%
+and M9 2.0 um wide                                              0.57% / 1.87%
+and M9 on 10.8 um                                               0.57% / 1.61%
+M7 0.576, M8 1.8 / 6.0, M9 1.8 / 10.8 um (chosen)               0.62% / 1.81%
+==============================================================  ================
+
+Widths stay at 1.8 um, under the deck's 2 um maximum. The engine was then
+rebuilt from its power grid (30e52f6); the spine's straps stop 0.6 um from
+the tiles' sides, after a first try left 229 router violations at the
+tiles' edge pins. The router and the ECO stage ended with no violation,
+ECO setup +4.8 ps SS and hold +12.0 ps FF.
+
+Whole run. ``signoff run signoff/engine.toml -j 6 --record`` on that layout
+ended SIGNOFF OPEN: 28 checks passed, among them drc (558 windows, none),
+lvs, routing (6 of 6), slack (setup +13.7 ps SS, hold +9.0 ps FF, shift
+setup +106.4 ps), clocks, crossings, power (848.6 mW) and mutants. Only ir
+stayed open, because the bump points of the configuration still followed
+the old M9 straps and lay on no wire. They were moved onto the new straps
+(6fbfa28) and the IR step run alone (``--only ir``, no record):
+
+    ir: drop/VDD 1.07% (7.5 mV), drop/VSS 1.70% (11.9 mV), at most 2%
+
+Its only failing item was the pending row ``engine:ir``, under which nothing
+failed any more; the row is removed. No whole run has ended at 6fbfa28, so
+the engine is not signed off. The own check reads 0.57% VDD and 1.69% VSS
+at the worst tile landing, and 1.45% / 1.11% for the spine's cells and SRAMs.
