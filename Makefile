@@ -94,7 +94,7 @@ test-equiv-%: build/%/equiv.txt
 	$(call step,equiv-$*,cat $<)
 
 test-route-%: build/%/final.def
-	$(call step,route-$*,awk -v pending=signoff/pending -v level=$* -f scripts/route_gate.awk build/$*/5_3_eco.log)
+	$(call step,route-$*,awk -v pending=signoff/pending -v level=$* -v noc=noc_m7_coupling -f scripts/route_gate.awk build/$*/5_3_eco.log)
 
 test-mutants-%:
 	$(call step,mutants-$*,signoff run signoff/$*.toml --only mutants -j 12 --out build/signoff_mutants_$*)

@@ -13,16 +13,21 @@ foreach corner $corners {
 }
 read_db $build/5_2_route.odb
 set ::clock_tree_built 1
-read_sdc $sdc
-set_propagated_clock [all_clocks]
+
 # Repairs and reports see the shift paths too: scan_en is left free and the
 # scan ports' exceptions are lifted for hold, so the chains and the scan ports
 # get their hold repair. scan_en is constant in every mode, so paths from it
 # are cut.
-unset_case_analysis [get_ports $scan_enable]
-unset_path_exceptions -hold -from [get_ports scan_in*]
-unset_path_exceptions -hold -to [get_ports scan_out*]
-set_false_path -from [get_ports $scan_enable]
+proc read_constraints {} {
+    global sdc scan_enable
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+    unset_case_analysis [get_ports $scan_enable]
+    unset_path_exceptions -hold -from [get_ports scan_in*]
+    unset_path_exceptions -hold -to [get_ports scan_out*]
+    set_false_path -from [get_ports $scan_enable]
+}
+read_constraints
 source $rc_script
 set_dont_use $dont_use
 if {[info exists ::env(ROUTE_HOOK)]} {
@@ -34,23 +39,43 @@ if {[info exists ::env(ECO_HOOK)]} {
 
 source flow/noc_wires.tcl
 
-# Extracts the routed design, with the NoC's stand-ins where the level has
-# reserved tracks, and reads the result for every corner, each on
+# Extracts the routed design and reads the result for every corner, each on
 # its own, since one read shared by the corners left fast hold a few ps off.
+# Where the level has reserved NoC tracks, their stand-ins are extracted as
+# nets of their own, and each corner reads their couplings grounded and
+# scaled by its Miller factor (noc_miller): twice for setup at the slow
+# corner, a NoC wire switching against the engine wire, and none for hold at
+# the fast corner, one switching with it.
 # Returns the count of corners that miss setup or the hold floor, and of slew
 # and load violations.
 proc extract_and_report {round} {
-    global build corners rcx_rules eco_hold_floor noc_layer
+    global build corners rcx_rules eco_hold_floor noc_layer noc_miller eco_sdc_each_round
     if {[info exists noc_layer]} {
-        add_noc_wires
-    }
-    extract_parasitics -ext_model_file $rcx_rules
-    write_spef $build/5_3_eco_$round.spef
-    if {[info exists noc_layer]} {
+        add_noc_wires 1
+        extract_parasitics -ext_model_file $rcx_rules
+        write_spef $build/5_3_eco_${round}_noc.spef
         remove_noc_wires
+        foreach corner $corners {
+            lassign [ground_noc_couplings $build/5_3_eco_${round}_noc.spef \
+                $build/5_3_eco_${round}_$corner.spef [dict get $noc_miller $corner] noc_stand_in_] \
+                unit nets dropped
+            puts "eco $round: $corner parasitics with $dropped NoC stand-ins at Miller factor\
+                [dict get $noc_miller $corner]"
+            read_spef -corner $corner $build/5_3_eco_${round}_$corner.spef
+        }
+        file delete $build/5_3_eco_${round}_noc.spef
+    } else {
+        extract_parasitics -ext_model_file $rcx_rules
+        write_spef $build/5_3_eco_$round.spef
+        foreach corner $corners {
+            read_spef -corner $corner $build/5_3_eco_$round.spef
+        }
     }
-    foreach corner $corners {
-        read_spef -corner $corner $build/5_3_eco_$round.spef
+    # The port budgets count from the register nearest the mean clock
+    # arrival, which the constraints choose when they are read. Read again
+    # here, they choose it on the extracted wires, as the flat timing does.
+    if {[info exists eco_sdc_each_round] && $eco_sdc_each_round} {
+        read_constraints
     }
     set failures 0
     foreach corner $corners {

@@ -26,110 +26,8 @@ proc corner_path {pattern corner} {
 # ------------------------------------------------------------------------------
 if {$stage eq "extract"} {
     source flow/engine/settings.tcl
+    source flow/noc_wires.tcl
     set prefix noc_track_
-
-    # Couplings to a NoC wire become ground capacitance on the engine node,
-    # scaled by the factor, and the NoC nets and ports are dropped. Returns
-    # the capacitance unit in fF, per engine net its total and its coupling
-    # to the NoC in the unit of the file, and the count of NoC nets.
-    proc ground_noc_couplings {source target factor} {
-        global prefix
-        set in [open $source r]
-        set sink [open $target w]
-        fconfigure $in -buffersize 4194304
-        fconfigure $sink -buffersize 4194304
-        set unit 1000.0
-        set noc [dict create]
-        set nets [dict create]
-        set names [dict create]
-        set state header
-        set section {}
-        set dropped 0
-        while {[gets $in line] >= 0} {
-            if {$state eq "net"} {
-                if {[string match {\*END*} $line]} {
-                    set state body
-                    if {!$drop} {
-                        set fields [split [lindex $section 0] " "]
-                        set total [expr {[lindex $fields 2] + $added}]
-                        lset section 0 "[lindex $fields 0] [lindex $fields 1] [format %g $total]"
-                        puts $sink [join $section \n]
-                        puts $sink $line
-                        dict set nets [dict get $names [lindex $fields 1]] [list $total $coupling]
-                    }
-                    continue
-                }
-                if {$drop} {
-                    continue
-                }
-                set fields [split $line " "]
-                if {[llength $fields] == 4} {
-                    set first [lindex [split [lindex $fields 1] :] 0]
-                    set second [lindex [split [lindex $fields 2] :] 0]
-                    set value [lindex $fields 3]
-                    if {[dict exists $noc $second]} {
-                        set line "[lindex $fields 0] [lindex $fields 1] [expr {$value * $factor}]"
-                    } elseif {[dict exists $noc $first]} {
-                        set line "[lindex $fields 0] [lindex $fields 2] [expr {$value * $factor}]"
-                    } else {
-                        lappend section $line
-                        continue
-                    }
-                    set added [expr {$added + $value * ($factor - 1)}]
-                    set coupling [expr {$coupling + $value}]
-                }
-                lappend section $line
-                continue
-            }
-            if {[string match {\*D_NET *} $line]} {
-                set id [lindex [split $line " "] 1]
-                if {![dict exists $names $id]} {
-                    dict set names $id $id
-                }
-                set drop [dict exists $noc $id]
-                incr dropped $drop
-                set section [list $line]
-                set added 0.0
-                set coupling 0.0
-                set state net
-                continue
-            }
-            switch -glob -- $line {
-                {\*C_UNIT *} {
-                    lassign [split $line " "] keyword scale name
-                    set unit [expr {$scale * [dict get {PF 1000.0 FF 1.0} [string toupper $name]]}]
-                }
-                {\*NAME_MAP*} {
-                    set state map
-                }
-                {\*PORTS*} {
-                    set state ports
-                }
-                {\**} {
-                    if {$state eq "map"} {
-                        lassign [split $line " "] id name
-                        dict set names $id $name
-                        if {[string match $prefix* $name]} {
-                            dict set noc $id 1
-                            dict set noc $name 1
-                            continue
-                        }
-                    } elseif {$state eq "ports" && [dict exists $noc [lindex [split $line " "] 0]]} {
-                        continue
-                    }
-                }
-                default {
-                    if {$state eq "ports" && [dict exists $noc [lindex [split $line " "] 0]]} {
-                        continue
-                    }
-                }
-            }
-            puts $sink $line
-        }
-        close $in
-        close $sink
-        return [list $unit $nets $dropped]
-    }
 
     foreach path [list $layout $rcx_rules] {
         if {![file exists $path]} {
@@ -145,7 +43,7 @@ if {$stage eq "extract"} {
     # serves both corners.
     extract_parasitics -ext_model_file $rcx_rules
     write_spef $out/engine_raw.spef
-    lassign [ground_noc_couplings $out/engine_raw.spef $out/engine_without_SS.spef 1] unit without
+    lassign [ground_noc_couplings $out/engine_raw.spef $out/engine_without_SS.spef 1 $prefix] unit without
     file copy -force $out/engine_without_SS.spef $out/engine_without_FF.spef
 
     # --------------------------------------------------------------------------
@@ -200,7 +98,7 @@ if {$stage eq "extract"} {
     extract_parasitics -ext_model_file $rcx_rules
     write_spef $out/engine_raw.spef
     foreach {variant factor} {grounded 1 miller2 2 miller0 0} {
-        lassign [ground_noc_couplings $out/engine_raw.spef $out/engine_${variant}_SS.spef $factor] \
+        lassign [ground_noc_couplings $out/engine_raw.spef $out/engine_${variant}_SS.spef $factor $prefix] \
             unit nets($variant) extracted
         file copy -force $out/engine_${variant}_SS.spef $out/engine_${variant}_FF.spef
     }

@@ -117,6 +117,9 @@ set min_clock_layer M4
 set max_clock_layer M6
 set noc_layer       M7
 set noc_track_step  3
+# Miller factor of the couplings to the NoC wires in the ECO's repair rounds,
+# by corner (design review F3): setup at the slow corner, hold at the fast.
+set noc_miller      {slow 2 fast 0}
 
 # ------------------------------------------------------------------------------
 # Power grid
@@ -237,6 +240,11 @@ set rcx_rules       $platform/rcx_patterns.rules
 set eco_rounds      3
 set eco_setup_margin 5
 set eco_hold_floor  5
+# Constraints read again on each round's parasitics, so that the port budgets'
+# reference register is chosen on extracted wires (at the first read it was
+# chosen on estimates, and the ECO read the act_data port paths' FF hold
+# 10 ps better than the flat timing).
+set eco_sdc_each_round 1
 
 # ------------------------------------------------------------------------------
 # Finish
