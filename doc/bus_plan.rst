@@ -313,38 +313,38 @@ extraction (``shift`` marks the scan nets, which are timed in that mode).
 ====  ======  ===========  =================  =========  ========  =========  ==========
 ID    Paths   Length (um)  Layers used        Repeaters  Planned   M7 shapes  Slack (ps)
 ====  ======  ===========  =================  =========  ========  =========  ==========
-B1    64      213          M2,M3,M4,M5,M6,M7  0 to 7     1         1354       151.9
-B2    36      241          M2,M3,M4,M5,M6,M7  0 to 6     0         21         425.8
-B3    160     183          M2,M3,M4,M5,M6,M7  4 to 6     0         387        433.5
-B4    320     95           M2,M3,M4,M5,M6,M7  2 to 4     0         303        463.0
-B5    640     152          M2,M3,M4,M5,M6,M7  2 to 6     0 or 1    825        302.8
-L1    306     195          M2,M3,M4,M5,M6,M7  0 to 6     1         474        227.8
-L2    276     139          M2,M3,M4,M5,M6,M7  1 to 4     0         240        490.2
-L3    273     303          M2,M3,M4,M5,M6,M7  0 to 9     1         1231       401.7
-L4    1120    197          M2,M3,M4,M5,M6,M7  0 to 5     0         409        457.1
-L5    1112    316          M2,M3,M4,M5,M6,M7  1 to 7     0 or 1    1825       298.2
-R1    273     532          M2,M3,M4,M5,M6,M7  1 to 11    0 or 1    882        278.7
-R2    302     187          M2,M3,M4,M5,M6,M7  0 to 7     0         75         413.0
+B1    64      204          M2,M3,M4,M5,M6,M7  0 to 8     1         1372       155.1
+B2    36      241          M2,M3,M4,M5,M6,M7  0 to 6     0         24         425.8
+B3    160     183          M2,M3,M4,M5,M6,M7  4 to 8     0         468        433.5
+B4    320     95           M2,M3,M4,M5,M6,M7  2 to 4     0         342        463.0
+B5    640     152          M2,M3,M4,M5,M6,M7  2 to 6     0 or 1    828        302.8
+L1    306     195          M2,M3,M4,M5,M6,M7  0 to 6     1         483        227.8
+L2    276     139          M2,M3,M4,M5,M6,M7  1 to 4     0         237        490.2
+L3    273     303          M2,M3,M4,M5,M6,M7  0 to 9     1         1255       418.6
+L4    1120    197          M2,M3,M4,M5,M6,M7  0 to 6     0         430        448.0
+L5    1112    316          M2,M3,M4,M5,M6,M7  1 to 7     0 or 1    1903       298.2
+R1    273     532          M2,M3,M4,M5,M6,M7  1 to 12    0 or 1    969        278.7
+R2    302     187          M2,M3,M4,M5,M6,M7  0 to 7     0         81         413.0
 R3    156     134          M2,M3,M4,M5,M6,M7  0 to 4     0         6          478.8
 R4    152     94           M2,M3,M4,M5,M6,M7  0 to 6     1         6          414.7
-R5    277     170          M2,M3,M4,M5,M6,M7  0 to 5     0         279        424.0
-R6    10      349          M2,M3,M4,M5,M6,M7  3 to 6     1         165        319.3
-A1    387     104          M2,M3,M4,M5,M6,M7  0 to 3     1         42         512.0
-A2    4096    521          M2,M3,M4,M5,M6,M7  3 to 17    2 to 4    75331      238.9
-Q1    1047    96           M2,M3,M4,M5,M6,M7  0 to 7     2         561        266.2
+R5    277     170          M2,M3,M4,M5,M6,M7  0 to 5     0         297        424.0
+R6    10      349          M2,M3,M4,M5,M6,M7  5 to 7     1         210        293.3
+A1    387     104          M2,M3,M4,M5,M6,M7  0 to 4     1         78         504.9
+A2    4096    521          M2,M3,M4,M5,M6,M7  3 to 17    2 to 4    75745      238.9
+Q1    1047    96           M2,M3,M4,M5,M6,M7  0 to 7     2         267        266.2
 Q2    264     190          M2,M3,M4,M5,M6,M7  0 to 10    2         1005       258.3
 Q3    100     35           M2,M3,M4,M5        0 to 5     1         0          260.1
-Q4    113     96           M2,M3,M4,M5,M6     0 to 4     2         0          351.2
+Q4    113     96           M2,M3,M4,M5,M6     0 to 6     2         0          351.2
 Q5    142     39           M2,M3,M4,M5        0 to 6     2         0          208.7
-Q6    40      165          M2,M3,M4,M5,M6,M7  0 to 5     0         27         231.6
+Q6    40      165          M2,M3,M4,M5,M6,M7  0 to 5     0         30         231.7
 T1    1       187          M2,M3,M4,M5,M6     6          1         0          428.6
-T2    1317    411          M2,M3,M4,M5,M6,M7  1 to 9     tree      1587       257.0
-E1    8482    695          M2,M3,M4,M5,M6,M7  975        tree      78         shift
-C1    64      613          M2,M3,M4,M5,M6,M7  1 to 15    2 or 3    403        shift
+T2    1317    411          M2,M3,M4,M5,M6,M7  1 to 10    tree      1692       257.0
+E1    8482    695          M2,M3,M4,M5,M6,M7  976        tree      79         shift
+C1    64      613          M2,M3,M4,M5,M6,M7  1 to 16    2 or 3    475        shift
 ====  ======  ===========  =================  =========  ========  =========  ==========
 
 The figures are those of the bus plan check's report on the routed engine
-of commit 30e52f6, which leaves all 2,135 reserved M7 tracks empty. Every segment meets timing, the tightest being B1 at 152 ps. Three
+of commit b5119e3, which leaves all 2,135 reserved M7 tracks empty. Every segment meets timing, the tightest being B1 at 155 ps. Three
 segments are longer than planned, because only the broadcast stations are
 held to their places by regions: R1 (532 um against up to 170 um) and L5
 (316 um against up to 170 um) reach across a row from stations that the

@@ -62,6 +62,8 @@ f858959     FF      hold        +8.6      +8.6        +8.6        +2.9
 72c3304     FF      hold        +5.7      +8.6        +8.6        -7.1
 30e52f6     SS      setup       +10.9     +4.8        -186.3      +10.3
 30e52f6     FF      hold        +3.0      +8.6        +8.6        -13.7
+b5119e3     SS      setup       +11.7     +9.3        +4.6        +12.0
+b5119e3     FF      hold        +8.6      +8.6        +8.6        -3.3
 ==========  ======  ==========  ========  ==========  ==========  ==========
 
 The grounded case, the design review's model of the NoC neighbours, now
@@ -79,12 +81,59 @@ timing (+4.8 ps). The Miller bounds fail by more: the same row 3 result path
 from ``u_tile_7`` at factor 2 (-186.3 ps) and the port path from
 ``act_data[188]`` at factor 0 (-13.7 ps).
 
-4. Open
+4. Repairs on the bounds
+========================
+
+From b5119e3 the ECO stage repairs the engine on the bounds themselves. Each
+round extracts the stand-ins as nets of their own (each with a port, so that
+the extraction keeps their couplings apart) and writes one set of
+parasitics a corner: the slow corner reads the couplings to the NoC doubled
+(Miller 2) and the fast corner drops them (Miller 0). Setup is thus repaired
+against NoC wires switching against the engine wires, and hold against
+wires switching with them. The engine's constraints are read again after
+each extraction, since the port budgets count from the register nearest
+the mean clock arrival, which the constraints choose when read; chosen on
+the estimates of the first read, the ECO had read the act_data port paths'
+hold at FF 10 ps better than the flat timing did.
+
+The engine's ECO stage, rebuilt from the routed database of 30e52f6 with
+the flow of b5119e3, ended with::
+
+    eco 0 slow  setup  -186.6 tns   -1564.6 hold    20.6 tns       0.0
+    eco 0 fast  setup   177.1 tns       0.0 hold   -19.4 tns    -517.6
+    eco 1 slow  setup  -112.7 tns   -5263.9 hold    28.2 tns       0.0
+    eco 1 fast  setup   168.9 tns       0.0 hold     2.8 tns       0.0
+    eco 2 slow  setup   -61.5 tns     -61.5 hold    28.2 tns       0.0
+    eco 2 fast  setup   183.5 tns       0.0 hold     3.2 tns       0.0
+    eco 3 slow  setup     4.6 tns       0.0 hold    28.2 tns       0.0
+    eco 3 fast  setup   183.5 tns       0.0 hold     3.2 tns       0.0
+    eco: 3 rounds, 0 routing violations
+
+The row 3 result chain now runs on larger repeaters, and the NoC check on
+that layout (b5119e3 row above) meets the Miller 2 bound at the slow corner
+(+4.6 ps). The Miller 0 bound at the fast corner still misses hold by
+3.3 ps, on the port path from ``act_data[145]`` to ``beat_data[145]``. Its
+register stands 188 um from the port on the north edge, so the path is long
+at both corners: at the slow corner it meets setup by only 7.7 ps with
+Miller 2, and the ECO's hold repair found no delay to add that setup could
+spare (RSZ-0064, 35 hold buffers tried on its last round). The ECO read
+that path at +3.2 ps; the flat check reads -3.3 ps, because it picks the
+port budgets' reference register on the Miller 0 parasitics at both
+corners, 6.4 ps earlier at FF. Closing it needs the north port registers
+placed nearer their ports.
+
+Three trials, all before the constraints were read again each round, showed
+that more rounds or a higher price of the period do not close the bounds on
+their own: five rounds ended at -5.3 ps Miller 2 setup on the bank read
+path to the broadcast head, and a setup margin of 15 ps or a price of the
+period of 50 ended at -8.3 ps and -8.7 ps.
+
+5. Open
 =======
 
 The Miller bounds are pessimistic, since they switch every NoC wire against
 every engine wire at once, but no crosstalk-aware timer is at hand to
-replace them, and the repairs do not yet use them. The item stays open as
-``noc_m7_coupling``. The tiles' own M6 wires under the NoC are not modelled,
-since the tile parasitics come from the tile alone, and shift mode was not
-run with the dummy wires.
+replace them. The item stays open as ``noc_m7_coupling`` for the Miller 0
+hold miss of 3.3 ps. The tiles' own M6 wires under the NoC are not
+modelled, since the tile parasitics come from the tile alone, and shift
+mode was not run with the dummy wires.

@@ -29,10 +29,19 @@ signoff-2   72c3304  tile    SIGNOFF PASS    +20.0   0         +8.1    -        
 signoff-3   72c3304  engine  sign-off FAIL   +11.7   0         +10.2   -         0      278,611   signoff_first.rst
 route-5     30e52f6  engine  final GDS       +4.8    0         +12.0   0         0      278,611   signoff_first.rst
 signoff-4   30e52f6  engine  SIGNOFF OPEN    +13.7   0         +9.0    -         0      278,611   signoff_first.rst
+signoff-5   110b564  engine  SIGNOFF PASS    +13.7   0         +9.0    -         0      278,611   signoff_first.rst
+route-6     b5119e3  engine  final GDS       +4.6    0         +3.2    0         0      278,611   noc_coupling.rst
+noc-2       b5119e3  engine  flat, NoC       +4.6    0         -3.3    -         -      278,611   noc_coupling.rst
 ==========  =======  ======  ==============  ======  ========  ======  ========  =====  ========  ===================
 
 The WNS of noc-1 and route-4 is that of flat timing with the NoC wires
 grounded. The sign-off rows give the sign-off command's own figures, and
 signoff-3 combines the whole run, ended in its DRC step, with the layout
 checks run again on their own. signoff-4 left only ir open (bump points off
-the new M9 straps); its IR step alone passed at 6fbfa28.
+the new M9 straps); its IR step alone passed at 6fbfa28. signoff-5 ran on
+the layout of 30e52f6 with the configuration of 110b564. The WNS and hold
+of route-6 are the ECO's own, with the NoC couplings at Miller factor 2 at
+the slow corner and 0 at the fast; those of noc-2 are the NoC check's
+Miller 2 setup and Miller 0 hold. The layout of route-6 was built from the
+routed database of 30e52f6 with the flow of b5119e3, and CI's rebuild of
+b5119e3 from a clean clone gave the same DEF.

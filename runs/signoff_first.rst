@@ -182,3 +182,29 @@ Its only failing item was the pending row ``engine:ir``, under which nothing
 failed any more; the row is removed. No whole run has ended at 6fbfa28, so
 the engine is not signed off. The own check reads 0.57% VDD and 1.69% VSS
 at the worst tile landing, and 1.45% / 1.11% for the spine's cells and SRAMs.
+
+6. Engine, whole run at 110b564 (layout of 30e52f6)
+===================================================
+
+``signoff run signoff/engine.toml -j 6 --record`` on the layout of 30e52f6
+with the configuration of 110b564 (bump points on the new M9 straps) took
+8,848 s and ended::
+
+    SIGNOFF PASS engine: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+==================================  =======================================
+Check                               Result
+==================================  =======================================
+slack, func                         setup +13.7 ps SS, hold +9.0 ps FF
+slack, shift                        setup +106.4 ps SS, hold +9.0 ps FF
+ir                                  VDD 1.07% (7.5 mV), VSS 1.70% (11.9 mV)
+drc                                 558 of 2,788 windows, no violation
+lvs, routing                        7 of 7, 6 of 6 items passed
+power, workload at TT               848.6 mW
+==================================  =======================================
+
+The worst setup path runs from the bank SRAM ``u_act_bank.g_macro[2]`` to
+the broadcast head, and the worst hold path from the port
+``weight_data[115]`` to its port register. The figures of its record
+(``runs/signoff.csv``) equal those of the OPEN run of section 5, since the
+layout is the same.
