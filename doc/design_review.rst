@@ -238,10 +238,12 @@ The findings of the second review are listed below.
        wires are missing from its timing model.
      - serious
      - Clock nets are kept off M7. The ECO stage and the final extraction of
-       the engine add a grounded stand-in wire on every reserved track, so
-       the repairs and the timing views carry the NoC's load.
-     - NoC coupling check: grounded wires meet timing. The Miller bounds
-       (2 for setup, 0 for hold) still fail and stay open
+       the engine add a stand-in wire on every reserved track, so the
+       timing views carry the NoC's load, and the ECO repairs setup with
+       the couplings to them doubled and hold with them left out.
+     - NoC coupling check: grounded wires and the Miller 2 setup bound meet
+       timing; the Miller 0 hold bound misses by 3.3 ps on one port path
+       and stays open
    * - F4
      - After a reset of one domain alone the core lost its configuration
        while CTRL still held it, so the engine ran with values that software

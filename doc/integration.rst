@@ -38,11 +38,13 @@ edge, is reserved for NoC wires that cross it. These tracks are empty in the
 layout and open in the abstract. The other M7 tracks, and all layers from
 M1 to M6, belong to the engine. The engine's parasitics and timing model
 include a grounded wire of minimum width on every reserved track, and clock
-nets of the engine are kept off M7. The coupling of switching NoC wires is
-not covered (Ettringite-MME design review, finding F3): at a Miller factor
-of 2 on every NoC wire the engine misses setup by 161 ps, and at 0 it misses
-hold by 7 ps, so the chip must keep its NoC wires from switching against the
-engine's long M7 wires or time them together with it.
+nets of the engine are kept off M7. The engine's timing repairs take the
+coupling of switching NoC wires as a bound (Ettringite-MME design review,
+finding F3): at a Miller factor of 2 on every NoC wire the engine meets
+setup with 4.6 ps to spare, and at 0 it misses hold by 3.3 ps on one north
+port path (``act_data[145]``), so the chip must keep the NoC wires from
+switching together with the engine's M7 wires near that port, add 3.3 ps
+of hold margin at that input, or time them together with the engine.
 
 3. Ports and budgets
 ====================
