@@ -32,6 +32,7 @@ signoff-4   30e52f6  engine  SIGNOFF OPEN    +13.7   0         +9.0    -        
 signoff-5   110b564  engine  SIGNOFF PASS    +13.7   0         +9.0    -         0      278,611   signoff_first.rst
 route-6     b5119e3  engine  final GDS       +4.6    0         +3.2    0         0      278,611   noc_coupling.rst
 noc-2       b5119e3  engine  flat, NoC       +4.6    0         -3.3    -         -      278,611   noc_coupling.rst
+signoff-6   536884e  engine  SIGNOFF PASS    +8.5    0         +11.7   -         0      278,611   signoff_first.rst
 ==========  =======  ======  ==============  ======  ========  ======  ========  =====  ========  ===================
 
 The WNS of noc-1 and route-4 is that of flat timing with the NoC wires
@@ -44,4 +45,5 @@ of route-6 are the ECO's own, with the NoC couplings at Miller factor 2 at
 the slow corner and 0 at the fast; those of noc-2 are the NoC check's
 Miller 2 setup and Miller 0 hold. The layout of route-6 was built from the
 routed database of 30e52f6 with the flow of b5119e3, and CI's rebuild of
-b5119e3 from a clean clone gave the same DEF.
+b5119e3 from a clean clone gave the same DEF. signoff-6 ran on that layout
+with the sign-off files of 536884e.

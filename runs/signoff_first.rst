@@ -208,3 +208,30 @@ the broadcast head, and the worst hold path from the port
 ``weight_data[115]`` to its port register. The figures of its record
 (``runs/signoff.csv``) equal those of the OPEN run of section 5, since the
 layout is the same.
+
+7. Engine, whole run on the layout of b5119e3
+=============================================
+
+The ECO stage of b5119e3 repairs on the NoC coupling bounds
+(``runs/noc_coupling.rst``, section 4). ``signoff run signoff/engine.toml
+-j 6 --record`` on the layout that b5119e3 builds, with the sign-off files
+of 536884e, took 9,890 s and ended::
+
+    SIGNOFF PASS engine: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+==================================  =======================================
+Check                               Result
+==================================  =======================================
+slack, func                         setup +8.5 ps SS, hold +11.7 ps FF
+slack, shift                        setup +106.4 ps SS, hold +11.7 ps FF
+ir                                  VDD 1.07% (7.5 mV), VSS 1.70% (11.9 mV)
+drc                                 558 of 2,788 windows, no violation
+lvs, routing                        7 of 7, 6 of 6 items passed
+power, workload at TT               848.7 mW
+==================================  =======================================
+
+The worst setup path now runs from the port ``gather_ready`` to the gather
+port's registers, and the worst hold path from the bank's select register
+to a broadcast station's scan input. Cell area rose from 7,317 to
+7,441 um2 (the ECO's larger repeaters and hold buffers), power by 0.15 mW.
+The record in ``runs/signoff.csv`` holds these figures.
