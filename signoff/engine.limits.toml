@@ -56,3 +56,9 @@ min = 990
 
 [[goal]]
 figure = "bench_macs_per_cycle"
+
+# Outline fixed at RTL freeze: 409.806 x 679.860 um
+[[goal]]
+figure = "die_area_um2"
+min = 278600
+max = 278620

@@ -25,3 +25,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.022]
+
+# Outline fixed at RTL freeze: 106.110 x 162.000 um
+[[goal]]
+figure = "die_area_um2"
+min = 17185
+max = 17195
