@@ -85,6 +85,15 @@ proc extract_and_report {round} {
             $setup [total_negative_slack -max -scene $corner] \
             $hold [total_negative_slack -min -scene $corner]]
         incr failures [expr {($setup < 0) + ($hold < $eco_hold_floor)}]
+        foreach {delay check} {max setup min hold} {
+            set ends [find_timing_paths -path_delay $delay -scene $corner -group_path_count 1 -sort_by_slack]
+            if {[llength $ends] > 0} {
+                set end [lindex $ends 0]
+                puts [format "eco %s %-5s worst %-5s %7.1f from %s to %s" $round $corner $check \
+                    [get_property $end slack] [get_full_name [get_property $end startpoint]] \
+                    [get_full_name [get_property $end endpoint]]]
+            }
+        }
     }
     set limits [sta::max_slew_violation_count]
     incr limits [sta::max_capacitance_violation_count]
