@@ -115,6 +115,36 @@ set ::clock_tree_built 1
 read_sdc $mode_sdc
 set_propagated_clock [all_clocks]
 
+# The SRAMs have a typical view only, and each level's constraints derate the
+# SRAMs that it holds. The engine's name only its own, so the tile's derates
+# are applied here too, and every SRAM of either level must get an early and
+# a late one.
+set tile_sdc [expr {[info exists ::env(TILE_SDC)] ? $::env(TILE_SDC) : "constraints/tile_$mode.sdc"}]
+array unset derates
+foreach path [list $mode_sdc $tile_sdc] {
+    set file [open $path]
+    foreach line [split [read $file] \n] {
+        if {[regexp {^\s*set_timing_derate\s+-(early|late)\s.*\[get_lib_cells\s+\*/([A-Za-z0-9_]+)\]} $line -> edge master]} {
+            eval $line
+            set derates($master,$edge) $path
+        }
+    }
+    close $file
+}
+set sram_masters {}
+foreach level {tile engine} {
+    source flow/$level/settings.tcl
+    lappend sram_masters {*}[lsearch -all -inline $macro_masters fakeram*]
+}
+set underated {}
+foreach master [lsort -unique $sram_masters] {
+    foreach edge {early late} {
+        if {![info exists derates($master,$edge)]} {
+            lappend underated "$master $edge"
+        }
+    }
+}
+
 # ------------------------------------------------------------------------------
 # Slack
 # ------------------------------------------------------------------------------
@@ -126,6 +156,13 @@ if {!$ok} {
 }
 lappend lines [format "%-4s  %-6s loaded drivers without parasitics: %d %s" \
     [expr {$ok ? "pass" : "FAIL"}] $mode [llength $unannotated] [lrange $unannotated 0 4]]
+set ok [expr {[llength $underated] == 0}]
+if {!$ok} {
+    incr failures
+}
+lappend lines [format "%-4s  %-6s SRAM derates of both levels: %d of %d masters, missing: %s" \
+    [expr {$ok ? "pass" : "FAIL"}] $mode [expr {[llength [lsort -unique $sram_masters]] - [llength [lsort -unique [lmap item $underated {lindex $item 0}]]]}] \
+    [llength [lsort -unique $sram_masters]] [expr {$ok ? "none" : [join $underated ", "]}]]
 foreach corner $scenes {
     foreach {check kind} {setup max hold min} {
         set worst [worst_slack -$kind -scene $corner]
