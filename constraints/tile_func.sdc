@@ -50,3 +50,11 @@ set_input_delay  {*}$spine -max 450   $inputs
 set_input_delay  {*}$spine -min 0     $inputs
 set_output_delay {*}$spine -max 440.7 $outputs
 set_output_delay {*}$spine -min 0     $outputs
+
+# ------------------------------------------------------------------------------
+# Scan ports
+# ------------------------------------------------------------------------------
+# scan_en is held low, so the scan inputs of the flops carry no function. The
+# chains are timed in the shift mode instead, as at the engine.
+set_false_path -from [get_ports {scan_in[*]}]
+set_false_path -to   [get_ports {scan_out[*]}]

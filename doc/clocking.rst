@@ -127,6 +127,19 @@ Engine port bits    Domain       Chain
 
 The engine has 37 chains. Their lengths are not yet measured.
 
+Both levels constrain the scan ports in the same way. In ``func`` mode
+``scan_in`` and ``scan_out`` are false paths, because ``scan_en`` is held low
+and no flop takes its scan input. In ``shift`` mode the chains are timed at
+200 MHz, with the stream ports' budgets.
+
+``scan_en`` is held by case analysis in both modes, since each mode is
+defined by its value, so neither mode times its buffer tree. It changes only
+between the shift and the capture cycles of a test, with the clocks stopped.
+The tester must hold it stable for two shift periods (10 ns) before the next
+clock edge. The bus plan check times the tree at the slow corner and fails
+if its last load is reached later than that. On the routed engine of
+b5119e3 the last load was reached at 1,233 ps.
+
 5. Clock tree
 =============
 

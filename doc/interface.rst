@@ -58,7 +58,9 @@ scan_out        out  37     Scan chain outputs
 ==============  ===  =====  ==============================================================
 
 The assignment of scan chains to ``scan_in`` and ``scan_out`` bits is given
-in Ettringite-MME clocks, resets and test, section 4.
+in Ettringite-MME clocks, resets and test, section 4. ``scan_en`` must be
+stable for two shift periods (10 ns) before each clock edge that follows a
+change of it, so it changes only with both clocks stopped.
 
 2. Stream handshakes
 ====================
@@ -73,6 +75,12 @@ high. The following rules apply to all five streams.
 * The engine can hold any of its readies low in any cycle, and the memory
   side can do the same with ``gather_ready`` and ``result_ready``.
 * No ready of the engine is high while the logic behind it is in reset.
+
+The engine keeps the data of its two output streams steady between beats.
+While ``gather_valid`` is low, ``gather_data`` holds the last request
+presented on the port, and while ``result_valid`` is low, ``result_data`` and
+``result_tag`` hold the last result beat. A core reset can change these
+outputs as it withdraws the valid, and they hold again from its release.
 
 The streams are independent of each other. The memory side answers the
 requests on ``act_`` and ``weight_`` in the order in which they were issued
