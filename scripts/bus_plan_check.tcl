@@ -93,6 +93,7 @@ if {$routed} {
 array set net_layers {}
 array set net_noc_shapes {}
 set noc [$tech findLayer $noc_layer]
+set noc_layer_length 0
 
 proc wire_shapes {net} {
     global net_layers net_noc_shapes noc
@@ -123,6 +124,7 @@ proc wire_shapes {net} {
             lappend layers [$layer getName]
             if {$layer eq $noc} {
                 lappend ranges [list [$shape xMin] [$shape xMax]]
+                set ::noc_layer_length [expr {$::noc_layer_length + max([$shape getDX], [$shape getDY])}]
             }
         }
     }
@@ -217,6 +219,61 @@ foreach inst [$block getInsts] {
 }
 result noc_tracks [expr {[llength $hits] == 0}] \
     "[llength $reserved] reserved $noc_layer tracks, [llength $hits] engine shapes on them [lrange $hits 0 3]"
+
+# ------------------------------------------------------------------------------
+# Track budget of the NoC layer
+# ------------------------------------------------------------------------------
+# Tracks over the spine, between the tile columns, by owner: the chip's NoC,
+# the engine's supply straps and the engine's signals. The signal share is the
+# engine's wire length on the layer against the length of its free tracks.
+set spine_low  0
+set spine_high [[$block getDieArea] xMax]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "mme_tile"} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMin] < [[$block getDieArea] xMax] / 2} {
+        set spine_low [expr {max($spine_low, [$box xMax])}]
+    } else {
+        set spine_high [expr {min($spine_high, [$box xMin])}]
+    }
+}
+set strap_tracks {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [$box getTechLayer] eq $noc && [$box getDY] > [$box getDX]} {
+                lappend strap_tracks [expr {([$box xMin] + [$box xMax]) / 2}]
+            }
+        }
+    }
+}
+set strap_tracks [lsort -integer -unique $strap_tracks]
+set counts [dict create noc 0 power 0 signal 0]
+for {set i 0} {$i < [llength $tracks]} {incr i} {
+    set x [lindex $tracks $i]
+    if {$x < $spine_low || $x > $spine_high} {
+        continue
+    }
+    if {$i % $noc_track_step == 0} {
+        dict incr counts noc
+    } elseif {[lsearch -sorted -integer $strap_tracks $x] >= 0} {
+        dict incr counts power
+    } else {
+        dict incr counts signal
+    }
+}
+set spine_tracks [expr {[dict get $counts noc] + [dict get $counts power] + [dict get $counts signal]}]
+set free_length [expr {[dict get $counts signal] * double([[$block getDieArea] yMax])}]
+set signal_share [expr {$free_length > 0 ? 100.0 * $noc_layer_length / $free_length : 0.0}]
+result m7_budget [expr {[dict get $counts signal] > 0 && $signal_share < 100.0}] \
+    [format "%d %s tracks over the spine (x %.1f to %.1f um): NoC %d, supply %d, signal %d; signal wires %.0f um, %.1f%% of the signal tracks" \
+        $spine_tracks $noc_layer [um $spine_low] [um $spine_high] [dict get $counts noc] [dict get $counts power] \
+        [dict get $counts signal] [um $noc_layer_length] $signal_share]
 
 # ------------------------------------------------------------------------------
 # Segments
@@ -445,6 +502,25 @@ set enable [$block findBTerm $scan_enable]
 lassign [trace_row $scan_enable [trace_net [$enable getNet]]] longest repeaters layers m7_shapes loads
 lappend table [format "%-4s %5d %5d %9.1f %-9s %-11s %-11s %-8s %6d %9s" \
     E1 $loads 1 $longest M7,M6 [expr {$routed ? [join $layers ,] : "unrouted"}] $repeaters tree $m7_shapes shift]
+
+# scan_en changes only with the clocks stopped, between the shift and the
+# capture cycles of a test, and must reach every load within the window that
+# the test protocol leaves before the next clock edge.
+set window $::env(SCAN_EN_WINDOW)
+unset_case_analysis [get_ports $scan_enable]
+set_input_delay -clock clk 0 [get_ports $scan_enable]
+set latest 0.0
+set latest_pin ""
+foreach end [find_timing_paths -from [get_ports $scan_enable] -path_delay max -endpoint_path_count 1 \
+        -group_path_count 100000] {
+    set arrival [get_property $end arrival]
+    if {$arrival > $latest} {
+        set latest $arrival
+        set latest_pin [get_full_name [get_property $end endpoint]]
+    }
+}
+result "segment E1" [expr {$latest > 0 && $latest <= $window}] \
+    [format "scan_en reaches its last load %s at %.1f ps, window %.1f ps" $latest_pin $latest $window]
 
 # Tile chain c of tile k enters at scan_in[4k+c] and leaves at scan_out[4k+c]
 set longest_chain 0.0

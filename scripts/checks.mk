@@ -71,10 +71,13 @@ check-flat-func check-flat-shift: check-flat-%:
 # ------------------------------------------------------------------------------
 # Bus plan
 # ------------------------------------------------------------------------------
+# The test protocol holds scan_en two shift periods before a clock edge
+SCAN_EN_WINDOW ?= 10000
+
 check-busplan:
 	@mkdir -p $(CHECKS)
 	rm -f $(CHECKS)/bus_plan.rpt
-	LAYOUT=$(BUS_LAYOUT) PLACED_LAYOUT=$(BUS_PLACED_LAYOUT) REPORT=$(CHECKS)/bus_plan.rpt \
+	SCAN_EN_WINDOW=$(SCAN_EN_WINDOW) LAYOUT=$(BUS_LAYOUT) PLACED_LAYOUT=$(BUS_PLACED_LAYOUT) REPORT=$(CHECKS)/bus_plan.rpt \
 	    $(PNR) -exit -no_splash scripts/bus_plan_check.tcl > $(CHECKS)/bus_plan.log 2>&1 \
 	    || { cat $(CHECKS)/bus_plan.rpt || grep -E "bus plan|Error" $(CHECKS)/bus_plan.log; exit 1; }
 	cat $(CHECKS)/bus_plan.rpt
@@ -146,3 +149,18 @@ check-ir:
 	    $(PNR) -exit -no_splash scripts/ir_tiles.tcl > $(CHECKS)/ir_tiles.log 2>&1 \
 	    || { grep -E "ir tiles: missing|ERROR|Error" $(CHECKS)/ir_tiles.log; cat $(CHECKS)/ir_tiles.rpt; exit 1; }
 	cat $(CHECKS)/ir_tiles.rpt
+
+# ------------------------------------------------------------------------------
+# Random start
+# ------------------------------------------------------------------------------
+# Each reset alone and both together from random registers and SRAM words.
+# RANDOM_START_PLUSARGS goes to every run, such as +expect_ctrl=1 for the
+# negative test.
+RANDOM_START_SEEDS     ?= 1,2,3,4,5,6,7,8
+RANDOM_START_PLUSARGS  ?=
+
+.PHONY: check-random-start
+
+check-random-start:
+	python3 scripts/random_start.py --design designs/engine.json --build $(CHECKS) \
+	    --seeds $(RANDOM_START_SEEDS) $(foreach arg,$(RANDOM_START_PLUSARGS),--plusarg=$(arg))
