@@ -65,7 +65,7 @@ synth-engine: build/engine/synth.v
 # Each step prints PASS or FAIL with its name. A step whose prerequisite
 # failed prints nothing, and .ci/run counts it as failed.
 TEST_STEPS := bench-tile bench-engine mutants-engine coverage-tile coverage-engine place-tile place-engine route-tile route-engine early-tile early-engine \
-              equiv-tile equiv-engine check-floorplan scan-tile scan-engine xprop slvt
+              equiv-tile equiv-engine check-floorplan scan-tile scan-engine xprop random-start slvt
 
 test: $(addprefix test-,$(TEST_STEPS))
 
@@ -105,6 +105,9 @@ test-scan-%: build/%/final.v build/tile/final.v
 test-xprop:
 	$(call step,xprop,$(MAKE) -s check-xprop)
 
+test-random-start:
+	$(call step,random-start,$(MAKE) -s check-random-start)
+
 test-slvt: build/tile/final.v build/engine/final.v
 	$(call step,slvt,$(MAKE) -s check-slvt)
 
@@ -121,7 +124,7 @@ signoff: clean
 	signoff run signoff/tile.toml -j 4 | tee build/signoff_tile.log
 	$(MAKE) build/engine/final.def build/engine/final.gds views-engine
 	signoff run signoff/engine.toml -j 4 | tee build/signoff_engine.log
-	$(MAKE) -k check-floorplan check-scan-tile check-scan-engine check-xprop check-slvt check-flat check-busplan \
+	$(MAKE) -k check-floorplan check-scan-tile check-scan-engine check-xprop check-random-start check-slvt check-flat check-busplan \
 	    check-clock check-bcast check-noc check-ir
 	grep -h '^SIGNOFF' build/signoff_tile.log build/signoff_engine.log
 	! grep -q '^SIGNOFF \(FAIL\|ERROR\)' build/signoff_tile.log build/signoff_engine.log

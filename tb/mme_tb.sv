@@ -1033,6 +1033,17 @@ module mme_tb;
     batches_done      = 0;
   endtask
 
+  // A sweep step starts its access SWEEP_LEAD apb_clk cycles in and counts
+  // its reset offsets in clk cycles from that setup phase. The first offsets
+  // are negative, because the APB side sees a reset only 2 or 3 apb_clk
+  // cycles after it is asserted, and the earliest resets must reach it as
+  // the access is taken up.
+  localparam int SWEEP_LEAD = 2;
+
+  function automatic int sweep_lead_cycles();
+    return int'($ceil(SWEEP_LEAD * APB_PERIOD_NS / period_ns));
+  endfunction
+
   // The core runs within 12 apb_clk cycles of the release and STATUS shows
   // it within 4 more.
   task automatic wait_core_running();
@@ -1301,27 +1312,30 @@ module mme_tb;
     logic [31:0] final_ctrl;
     int          count_before;
     final_ctrl = ctrl_value;
-    for (int offset = 0; offset <= SWEEP_SPAN; offset += 2) begin
+    for (int offset = -sweep_lead_cycles(); offset <= SWEEP_SPAN; offset++) begin
       value = wdata;
       if (addr == ADDR_CTRL) begin
-        value = (offset + 2 > SWEEP_SPAN) ? final_ctrl : {16'd0, 8'((offset / 2) % 2), 7'd0, 1'b1};
+        value = (offset == SWEEP_SPAN) ? final_ctrl : {16'd0, 8'(offset & 1), 7'd0, 1'b1};
       end
       count_before = batches_done;
 
       @(negedge apb_clk);
       fork
-        apb_access(write, addr, value, 1'b1, rdata, slverr, waits, timed_out);
         begin
-          repeat (offset) @(negedge clk);
+          repeat (SWEEP_LEAD) @(negedge apb_clk);
+          apb_access(write, addr, value, 1'b1, rdata, slverr, waits, timed_out);
+        end
+        begin
+          repeat (offset + sweep_lead_cycles()) @(negedge clk);
           core_reset();
         end
       join
 
       if (addr == ADDR_CTRL && slverr) begin
-        fail($sformatf("CTRL write answered slverr with a core reset %0d cycles in", offset));
+        fail($sformatf("CTRL write answered slverr with a core reset at cycle %0d", offset));
       end
       if (addr == ADDR_BATCHES && !slverr && rdata != 32'(count_before) && rdata != 32'd0) begin
-        fail($sformatf("BATCHES read %0d with a core reset %0d cycles in, expected %0d or 0",
+        fail($sformatf("BATCHES read %0d with a core reset at cycle %0d, expected %0d or 0",
                        rdata, offset, count_before));
       end
       if (addr == ADDR_CTRL) begin
@@ -1329,8 +1343,9 @@ module mme_tb;
         expect_read(ADDR_CTRL, value, 32'hFFFF_FFFF, 1'b0);
       end
       wait_core_running();
+      expect_status(32'hFFFF_FFFF, 32'd0);
+      check_batches(0);
     end
-    check_batches(0);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1376,7 +1391,26 @@ module mme_tb;
 
     check_errors(1'b1, 1'b1, 1'b0);
     run_batch(1, 1'b0);
-    run_batch(2, 1'b0);
+
+    // An APB reset clears the clear toggles, all three now at 1, while a
+    // flag is raised. The core must not take that as a clear.
+    expect_write(ADDR_ERR_CLEAR, 32'd1 << STATUS_ERR_WEIGHT, 1'b0);
+    inject_enable  = 1'b1;
+    inject_request = weight_request_count + 1;
+    inject_beat    = 100;
+    start_batch(2);
+    if (batch_rows(2) > 1) begin
+      wait_first_result();
+      expect_status(32'd1 << STATUS_BUSY, 32'd1 << STATUS_BUSY);
+    end
+    wait_batch();
+    inject_enable = 1'b0;
+    batches_done++;
+    apb_reset();
+    settle_status();
+    expect_status(32'hFFFF_FFFF, 32'd1 << STATUS_ERR_WEIGHT);
+    check_batches(batches_done);
+    check_errors(1'b0, 1'b0, 1'b1);
   endtask
 
   // Flags set before the sweep must survive every APB reset.
@@ -1386,22 +1420,25 @@ module mme_tb;
     int          waits;
     logic        timed_out;
     logic [31:0] ctrl_after;
-    for (int offset = 0; offset <= SWEEP_SPAN; offset += 2) begin
+    for (int offset = -sweep_lead_cycles(); offset <= SWEEP_SPAN; offset++) begin
       @(negedge apb_clk);
       fork
-        apb_access(write, addr, wdata, 1'b1, rdata, slverr, waits, timed_out);
         begin
-          repeat (offset) @(negedge clk);
+          repeat (SWEEP_LEAD) @(negedge apb_clk);
+          apb_access(write, addr, wdata, 1'b1, rdata, slverr, waits, timed_out);
+        end
+        begin
+          repeat (offset + sweep_lead_cycles()) @(negedge clk);
           apb_reset_now();
         end
       join
 
       if (slverr) begin
-        fail($sformatf("APB %s %03h answered slverr with an APB reset %0d cycles in",
+        fail($sformatf("APB %s %03h answered slverr with an APB reset at cycle %0d",
                        write ? "write" : "read", addr, offset));
       end
       if (addr == ADDR_BATCHES && rdata != 32'(batches_done)) begin
-        fail($sformatf("BATCHES read %0d with an APB reset %0d cycles in, expected %0d",
+        fail($sformatf("BATCHES read %0d with an APB reset at cycle %0d, expected %0d",
                        rdata, offset, batches_done));
       end
       ctrl_after = (addr == ADDR_CTRL && apb_complete_time > apb_release_time) ? wdata : 32'd0;
@@ -1446,6 +1483,7 @@ module mme_tb;
 
     // both resets in each cycle of accesses that cross to the core
     sweep_both_reset(1'b0, ADDR_BATCHES, 32'd0);
+    sweep_both_reset(1'b1, ADDR_ERR_CLEAR, 32'h0000_0700);
     sweep_both_reset(1'b1, ADDR_CTRL, 32'h0000_0101);
     run_batch(2, 1'b0);
   endtask
@@ -1457,22 +1495,25 @@ module mme_tb;
     logic        timed_out;
     logic [31:0] ctrl_after;
     int          count_before;
-    for (int offset = 0; offset <= SWEEP_SPAN; offset += 4) begin
+    for (int offset = -sweep_lead_cycles(); offset <= SWEEP_SPAN; offset++) begin
       count_before = batches_done;
       @(negedge apb_clk);
       fork
-        apb_access(write, addr, wdata, 1'b1, rdata, slverr, waits, timed_out);
         begin
-          repeat (offset) @(negedge clk);
+          repeat (SWEEP_LEAD) @(negedge apb_clk);
+          apb_access(write, addr, wdata, 1'b1, rdata, slverr, waits, timed_out);
+        end
+        begin
+          repeat (offset + sweep_lead_cycles()) @(negedge clk);
           both_reset();
         end
       join
 
       if (addr == ADDR_CTRL && slverr) begin
-        fail($sformatf("CTRL write answered slverr with both resets %0d cycles in", offset));
+        fail($sformatf("CTRL write answered slverr with both resets at cycle %0d", offset));
       end
       if (addr == ADDR_BATCHES && !slverr && rdata != 32'(count_before) && rdata != 32'd0) begin
-        fail($sformatf("BATCHES read %0d with both resets %0d cycles in, expected %0d or 0",
+        fail($sformatf("BATCHES read %0d with both resets at cycle %0d, expected %0d or 0",
                        rdata, offset, count_before));
       end
       ctrl_after = (addr == ADDR_CTRL && apb_complete_time > apb_release_time) ? wdata : 32'd0;
