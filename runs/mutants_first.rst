@@ -59,3 +59,79 @@ its only source), 17 (the sequencer stalls a row only at its second step,
 where the repeated step adds zero) and 19 (a completion pulse that cannot
 meet a second one in the next cycle). No stimulus that the specification
 allows was found for them.
+
+4. Port data between beats
+==========================
+
+The draw was repeated on the same RTL and gave the same numbers, with
+survivors 13, 14, 17 and 19 among those of all modules::
+
+    survivor 13 (all): rtl/mme_skid.sv:48: u_result_port.out_data[161] stuck at 0 in 'out_data <= in_data;'
+    survivor 14 (all): rtl/mme_control_core.sv:124: u_control.u_core.core_rst stuck at 0 as the condition of 'if (core_rst) begin', in the logic of u_control.u_core.batch_counted
+    survivor 17 (all): rtl/mme_bcast_station.sv:28: g_bcast_row[0].u_station.out_valid stuck at 1
+    survivor 19 (all): rtl/mme_batch_tracker.sv:59: 'head_done || empty_batch' stuck at 0, in the logic of u_batch_tracker.done_owed
+
+Mutant 13 clears bit 161 of the result port register at every edge that
+brings no new beat, so the data changes while ``result_valid`` is low. The
+port registers load only with a beat, and Ettringite-MME interface, section 2,
+now states that ``gather_data``, ``result_data`` and ``result_tag`` hold
+between beats. The bench checks both ports in every cycle of every run,
+except from the fall of ``rst_n`` until the core is out of reset, and the
+weights run then stops on the mutant::
+
+    [3001000] MISMATCH result beat changed with result_valid low: tag 0c0002 to 0c0002, data bits 161
+
+The gather half of the check failed in the same way on a copy of the engine
+that drives ``gather_data`` to zero between requests. No run was added,
+because the bench already has the twelve runs that the sign-off command
+allows.
+
+The other three change no output under any stimulus that the specification
+allows, and they remain misses.
+
+* Mutant 14 lets ``batch_counted`` follow ``batch_done`` during a core reset.
+  ``batch_done`` is cleared at the first edge of the reset, and the counter is
+  cleared at every edge of it, so the count differs only after a core reset
+  of one cycle. The minimum reset is 80 ns (Ettringite-MME interface,
+  section 11.4), about 108 cycles of ``clk``.
+* Mutant 17 holds the step valid of row 0 high. The sequencer keeps its step
+  at 0 between rows and stalls a row only at step 2, because the row room
+  falls only after a push. A trace of all twelve runs in the simulator showed
+  the row 0 station idle at steps 0 and 2 alone, with zero activations in
+  every cycle without a step. An extra step 0 loads a partial sum that the
+  real step 0 loads again, and an extra step 2 adds the four-term sum of zero
+  activations, which is +0, or NaN where the real step 2 is NaN as well.
+* Mutant 19 drops an owed count when a second completion follows it in the
+  next cycle. A count is owed only when an empty batch ends in the cycle in
+  which a final result beat transfers. The next cycle can bring neither
+  event, because the regroup passes through RECORDS_DONE for a single cycle
+  and the beat after a final beat is a half 0 beat, which ends no batch.
+
+An assertion on internal signals could tell 14 and 17 from the design, for
+example the row 0 valid against the sequencer's issue, while 19 changes no
+register in any state that the design reaches. The sign-off command rejects
+a bench that binds into the design (design check, item ``bench/inside``),
+and its mutant runs simulate a flattened netlist in which only the macro
+instances keep their names, so no such assertion was added.
+
+The four survivors before and after the check of port data are listed
+below.
+
+========  ==========================================  ==========  ==============
+Mutant    Change                                      Before      After
+========  ==========================================  ==========  ==============
+13        result data bit 161 cleared between beats   survived    caught
+14        ``batch_counted`` kept through core reset   survived    survived
+17        row 0 step valid stuck at 1                 survived    survived
+19        owed batch count not held                   survived    survived
+All       30 drawn over all modules                   26 caught   27 caught
+Control   20 drawn in control logic                   15 caught   15 caught
+========  ==========================================  ==========  ==============
+
+Each draw took 17 minutes at 4 jobs. The runs were::
+
+    signoff run signoff/engine.toml --only mutants -j 4
+    signoff run signoff/engine.toml --only lock,design,bench,coverage
+
+The second passed with the twelve runs taking 35.6 s together. The control
+survivors 91, 97, 99, 102 and 103 were not examined.

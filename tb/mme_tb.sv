@@ -1526,6 +1526,51 @@ module mme_tb;
   endtask
 
   // ==========================================================================
+  // Interface properties
+  // ==========================================================================
+  // Port data holds between beats
+  logic [31:0]  gather_data_seen;
+  logic [279:0] result_beat_seen;
+  int           release_cycles = 0;
+  logic         hold_reported  = 1'b0;
+
+  // The first edge of a core reset can still load a port register, so the
+  // check is skipped from the fall of rst_n until the core is out of reset.
+  always @(posedge clk) begin
+    if (powered && !hold_reported && release_cycles > RELEASE_QUIET) begin
+      if (gather_valid === 1'b0 && gather_data !== gather_data_seen) begin
+        fail($sformatf("gather_data changed from %08h to %08h with gather_valid low",
+                       gather_data_seen, gather_data));
+        hold_reported = 1'b1;
+      end
+      if (result_valid === 1'b0 && {result_tag, result_data} !== result_beat_seen) begin
+        fail($sformatf("result beat changed with result_valid low: tag %06h to %06h, data bits %0s",
+                       result_beat_seen[279:256], result_tag,
+                       changed_bits(result_beat_seen[255:0] ^ result_data)));
+        hold_reported = 1'b1;
+      end
+    end
+    if (!rst_n) begin
+      release_cycles = 0;
+    end else if (release_cycles <= RELEASE_QUIET) begin
+      release_cycles++;
+    end
+    gather_data_seen = gather_data;
+    result_beat_seen = {result_tag, result_data};
+  end
+
+  function automatic string changed_bits(input logic [255:0] difference);
+    string bits;
+    bits = "";
+    for (int i = 0; i < 256; i++) begin
+      if (difference[i] !== 1'b0) begin
+        bits = {bits, bits == "" ? "" : " ", $sformatf("%0d", i)};
+      end
+    end
+    return bits == "" ? "none" : bits;
+  endfunction
+
+  // ==========================================================================
   // Main
   // ==========================================================================
   initial begin : main
