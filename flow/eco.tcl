@@ -101,6 +101,16 @@ proc extract_and_report {round} {
     return [expr {$failures + $limits}]
 }
 
+# Routing violations now in the design
+proc drc_violations {} {
+    global build
+    drt::check_drc -output_file $build/5_3_eco_drc.rpt
+    set report [open $build/5_3_eco_drc.rpt]
+    set violations [regexp -all {violation type} [read $report]]
+    close $report
+    return $violations
+}
+
 # ------------------------------------------------------------------------------
 # Rounds
 # ------------------------------------------------------------------------------
@@ -121,6 +131,13 @@ while {$failures > 0 && $round < $eco_rounds} {
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $build/5_3_eco_drc.rpt -verbose 0
+
+    # A call that does not close the route keeps its sound wires, so another
+    # call with a new seed only reroutes around the violations left.
+    for {set retry 1} {[info exists eco_route_retries] && $retry <= $eco_route_retries && [drc_violations] > 0} {incr retry} {
+        puts "eco $round: [drc_violations] routing violations left, detailed route again with seed $retry"
+        detailed_route -output_drc $build/5_3_eco_drc.rpt -verbose 0 -or_seed $retry
+    }
     set failures [extract_and_report $round]
 }
 
@@ -128,10 +145,7 @@ while {$failures > 0 && $round < $eco_rounds} {
 # Reports
 # ------------------------------------------------------------------------------
 check_placement -verbose
-drt::check_drc -output_file $build/5_3_eco_drc.rpt
-set report [open $build/5_3_eco_drc.rpt]
-set violations [regexp -all {violation type} [read $report]]
-close $report
+set violations [drc_violations]
 puts "eco: $round rounds, $violations routing violations"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -fields {slew cap input_pins fanout} -digits 1

@@ -142,13 +142,36 @@ foreach inst [$block getInsts] {
 }
 
 # ------------------------------------------------------------------------------
-# Broadcast stations
+# Stations
 # ------------------------------------------------------------------------------
-# Each station's registers are held to a box across the centre channel, so the
-# broadcast hops between stations stay as the floorplan plans them.
+# Each line's registers are held to a box across the centre channel, so the
+# hops between stations stay as the bus plan places them. A scan flop is
+# counted at the size of its scan twin, which replaces it after the floorplan.
+proc register_area {inst} {
+    set name [[$inst getMaster] getName]
+    regsub {^DFF([HL])QN} $name {SDF\1} name
+    lassign [master_size $name] width height
+    return [expr {$width * $height}]
+}
+
 set channel_left  [expr {$inner_west + $bank_width + [lindex $macro_halo 0]}]
 set channel_right [expr {$inner_east - [lindex $macro_halo 0]}]
+set channel_width [expr {$channel_right - $channel_left}]
+array unset line_members
 foreach {pattern line} $stations {
+    set members 0
+    foreach inst [$block getInsts] {
+        if {[regexp "^$pattern" [string map {\\ ""} [$inst getName]]]} {
+            lappend line_members($line) $inst
+            incr members
+        }
+    }
+    if {$members == 0} {
+        error "floorplan: no cell matches station pattern $pattern"
+    }
+}
+
+foreach line [lsort [array names line_members]] {
     if {$line eq "head"} {
         set y $head_y
     } elseif {[regexp {^row_([0-3])$} $line -> row]} {
@@ -156,18 +179,35 @@ foreach {pattern line} $stations {
     } elseif {[regexp {^gap_([0-3])_([0-3])$} $line -> upper lower]} {
         set y [expr {$row_base + (3 - $lower) * $row_pitch + ($tile_height + $row_pitch) / 2}]
     }
+    set area 0.0
+    foreach inst $line_members($line) {
+        set area [expr {$area + [register_area $inst]}]
+    }
+    set block_bottom [expr {$block_top - $block_height}]
+    set halo_y [lindex $macro_halo 1]
+    if {$y > $block_top - $station_height || $y < $block_bottom + $station_height} {
+        set width $station_wide
+    } else {
+        set width $channel_width
+    }
+    set height [expr {max($station_height, $area / ($width * $station_density))}]
+    set height [expr {ceil($height / 0.54) * 0.54}]
+    set low  [expr {$y - $height / 2}]
+    if {$y > $block_top - $station_height} {
+        set low [expr {max($low, $block_top + $halo_y)}]
+    } elseif {$y < $block_bottom + $station_height} {
+        set low [expr {min($low, $block_bottom - $halo_y - $height)}]
+    }
+    set left [expr {($channel_left + $channel_right - $width) / 2}]
     set region [odb::dbRegion_create $block "station_$line"]
     odb::dbBox_create $region \
-        [ord::microns_to_dbu $channel_left] [ord::microns_to_dbu [expr {$y - $station_height / 2}]] \
-        [ord::microns_to_dbu $channel_right] [ord::microns_to_dbu [expr {$y + $station_height / 2}]]
-    set members 0
-    foreach inst [$block getInsts] {
-        if {[regexp "^$pattern" [string map {\\ ""} [$inst getName]]]} {
-            $region addInst $inst
-            incr members
-        }
+        [ord::microns_to_dbu $left] [ord::microns_to_dbu $low] \
+        [ord::microns_to_dbu [expr {$left + $width}]] [ord::microns_to_dbu [expr {$low + $height}]]
+    foreach inst $line_members($line) {
+        $region addInst $inst
     }
-    puts [format "floorplan: station %-8s y %6.1f um, %d cells" $line $y $members]
+    puts [format "floorplan: station line %-8s y %6.1f um, %4d cells, %6.1f um2, box %5.2f x %5.2f um from y %6.2f um" \
+        $line $y [llength $line_members($line)] $area $width $height $low]
 }
 
 # ------------------------------------------------------------------------------
@@ -221,6 +261,14 @@ place_pin_row $west_ports [expr {$spine_left + $pin_gap}] [expr {$middle_x - $mi
 place_pin_row $middle_ports [expr {$middle_x - $middle_span / 2}] [expr {$middle_x + $middle_span / 2}]
 place_pin_row $east_ports [expr {$middle_x + $middle_span / 2 + $pin_gap}] [expr {$spine_right - $pin_gap}]
 
+# Strip of the clock trunk below the clk pin
+set clock_x [ord::dbu_to_microns [[[lindex [[$block findBTerm clk] getBPins] 0] getBBox] xCenter]]
+set strip [odb::dbBlockage_create $block \
+    [ord::microns_to_dbu [expr {$clock_x - $trunk_strip / 2}]] [ord::microns_to_dbu $core_margin] \
+    [ord::microns_to_dbu [expr {$clock_x + $trunk_strip / 2}]] [ord::microns_to_dbu $core_top]]
+$strip setSoft
+puts [format "floorplan: clock trunk strip %.1f um wide at x %.2f um" $trunk_strip $clock_x]
+
 set unplaced 0
 foreach port [$block getBTerms] {
     if {[$port getFirstPinPlacementStatus] eq "NONE"} {
@@ -231,6 +279,129 @@ foreach port [$block getBTerms] {
 if {$unplaced > 0} {
     error "floorplan: $unplaced ports without a place"
 }
+
+# ------------------------------------------------------------------------------
+# Port registers
+# ------------------------------------------------------------------------------
+# The registers that take a stream input on D, straight or through one
+# cell (the input mux of a skid buffer), or drive a stream output through
+# at most a buffer or an inverter, are held to the north band, in the box of
+# the band above which their pin stands. Data ports are taken first, so that
+# a register that a valid or ready also reaches stays beside its data pin.
+# A far port register left the port paths no setup slack to spend on hold
+# repair.
+proc is_flop {inst} {
+    return [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]
+}
+
+proc is_repeater {inst} {
+    return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+proc is_stream {name} {
+    global port_streams
+    foreach pattern $port_streams {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc input_registers {net} {
+    set found {}
+    set pending [list $net 0]
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending net cells]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[is_flop $inst]} {
+                if {[[$iterm getMTerm] getName] eq "D"} {
+                    lappend found $inst
+                }
+                continue
+            }
+            set output [$inst findITerm Y]
+            if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+                continue
+            }
+            if {[is_repeater $inst]} {
+                lappend pending [$output getNet] $cells
+            } elseif {$cells == 0} {
+                lappend pending [$output getNet] 1
+            }
+        }
+    }
+    return $found
+}
+
+proc output_registers {net} {
+    set driver [[$net getFirstOutput] getInst]
+    while {![is_flop $driver] && [is_repeater $driver] && [$driver findITerm A] ne "NULL"} {
+        set driver [[[[$driver findITerm A] getNet] getFirstOutput] getInst]
+    }
+    return [expr {[is_flop $driver] ? [list $driver] : {}}]
+}
+
+array unset box_members
+array unset placed_register
+set registers 0
+set unregistered {}
+set ports [lsort -command {apply {{a b} {
+    expr {[regexp {_(valid|ready)$} [$a getName]] - [regexp {_(valid|ready)$} [$b getName]]}
+}}} [$block getBTerms]]
+foreach port $ports {
+    set net [$port getNet]
+    if {$net eq "NULL" || ![is_stream [$port getName]]} {
+        continue
+    }
+    if {[$port getIoType] eq "INPUT"} {
+        set found [input_registers $net]
+    } else {
+        set found [output_registers $net]
+    }
+    if {[llength $found] == 0} {
+        lappend unregistered [$port getName]
+    }
+    set box [[lindex [$port getBPins] 0] getBBox]
+    set index [expr {int(([ord::dbu_to_microns [$box xMin]] - $spine_left) / $port_box_width)}]
+    foreach register $found {
+        if {[info exists placed_register([$register getName])]} {
+            continue
+        }
+        set placed_register([$register getName]) $index
+        lappend box_members($index) $register
+        incr registers
+    }
+}
+puts "floorplan: [llength $unregistered] stream ports without a port register: $unregistered"
+
+set fullest 0.0
+foreach index [array names box_members] {
+    set box_members($index) [lsort -unique $box_members($index)]
+    set area 0.0
+    foreach inst $box_members($index) {
+        set area [expr {$area + [register_area $inst]}]
+    }
+    set fullest [expr {max($fullest, $area)}]
+}
+set band_depth [expr {ceil($fullest / ($port_box_width * $port_density) / 0.54) * 0.54}]
+
+foreach index [lsort -integer [array names box_members]] {
+    set left  [expr {$spine_left + $index * $port_box_width}]
+    set right [expr {min($spine_right, $left + $port_box_width)}]
+    set region [odb::dbRegion_create $block "port_box_$index"]
+    odb::dbBox_create $region [ord::microns_to_dbu $left] [ord::microns_to_dbu [expr {$core_top - $band_depth}]] \
+        [ord::microns_to_dbu $right] [ord::microns_to_dbu $core_top]
+    foreach register $box_members($index) {
+        $region addInst $register
+    }
+}
+puts [format "floorplan: %d port registers in %d boxes of %.1f um, fullest %.1f um2, band %.2f um deep" \
+    $registers [array size box_members] $port_box_width $fullest $band_depth]
 
 # ------------------------------------------------------------------------------
 # Routing layers

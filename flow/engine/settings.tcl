@@ -77,18 +77,51 @@ set staging_master  fakeram7_64x256
 set macro_grid      {0.054 0.048}
 set macro_halo      {1.08 5.0}
 
-# Broadcast stations stand in the centre channel on the line given: the
-# middle of the bank block, a row's centre line, or the gap between two rows.
+# Stations stand on the line given: the middle of the bank block, a row's
+# centre line, or the gap between two rows. Each line outside the bank block
+# holds one station of every bus that reaches it. A line's box is as tall as
+# its registers need at the station density. Inside the bank block a box
+# spans the centre channel. A line at or beyond the block's north or south
+# edge gets a wider box just outside the block.
+#
+# Inside the block only the broadcast stations are held. The channel is the
+# only room there for the repeaters of the vertical buses, and with the row 1
+# load and result stations and the bank write registers held in it as well,
+# the repeaters piled up at the boxes' edges and the ECO's reroute left up to
+# 434 violations there (Ettringite-MME bus plan, section 2).
 set station_height  8.64
+set station_density 0.3
+set station_wide    54.0
 set stations {
-    {u_bcast_head\.}          head
-    {g_bcast_trunk\[0\]\.}    gap_0_1
-    {g_bcast_trunk\[1\]\.}    gap_2_3
-    {g_bcast_row\[0\]\.}      row_0
-    {g_bcast_row\[1\]\.}      row_1
-    {g_bcast_row\[2\]\.}      row_2
-    {g_bcast_row\[3\]\.}      row_3
+    {u_bcast_head\.}                                              head
+    {g_bcast_trunk\[0\]\.}                                        gap_0_1
+    {g_load_trunk\[0\]\.}                                         gap_0_1
+    {g_result_trunk\[0\]\.}                                       gap_0_1
+    {u_result_head\.}                                             gap_0_1
+    {g_bcast_trunk\[1\]\.}                                        gap_2_3
+    {g_load_trunk\[1\]\.}                                         gap_2_3
+    {g_result_trunk\[1\]\.}                                       gap_2_3
+    {g_bcast_row\[0\]\.}                                          row_0
+    {g_load_row\[0\]\.}                                           row_0
+    {g_result_row\[0\]\.}                                         row_0
+    {g_bcast_row\[1\]\.}                                          row_1
+    {g_bcast_row\[2\]\.}                                          row_2
+    {g_bcast_row\[3\]\.}                                          row_3
+    {g_load_row\[3\]\.}                                           row_3
+    {g_result_row\[3\]\.}                                         row_3
 }
+
+# The clock trunk's stages stand on the trunk's line, down the channel's
+# middle at the clk pin, and on the station lines themselves. A soft blockage
+# keeps global placement off that strip, so the stages keep their places.
+set trunk_strip     3.0
+
+# Stream port registers stand in boxes of the north band beside their pins.
+# The band's depth follows from the fullest box at the band density
+# (Ettringite-MME floorplan, section 3.4).
+set port_streams    {route_* gather_* act_* weight_* result_*}
+set port_box_width  10.8
+set port_density    0.4
 
 # ------------------------------------------------------------------------------
 # Pins
@@ -240,6 +273,8 @@ set rcx_rules       $platform/rcx_patterns.rules
 set eco_rounds      3
 set eco_setup_margin 5
 set eco_hold_floor  5
+# Detailed routes with a new seed where an ECO round's route leaves violations
+set eco_route_retries 2
 # Constraints read again on each round's parasitics, so that the port budgets'
 # reference register is chosen on extracted wires (at the first read it was
 # chosen on estimates, and the ECO read the act_data port paths' FF hold
