@@ -121,9 +121,9 @@ test-check-floorplan: check-floorplan
 # the engine's check of its levels needs the tile's run.
 signoff: clean
 	$(MAKE) build/tile/final.def build/tile/final.gds
-	signoff run signoff/tile.toml -j 4 | tee build/signoff_tile.log
+	signoff run signoff/tile.toml -j 6 --record | tee build/signoff_tile.log
 	$(MAKE) build/engine/final.def build/engine/final.gds views-engine
-	signoff run signoff/engine.toml -j 4 | tee build/signoff_engine.log
+	signoff run signoff/engine.toml -j 6 --record | tee build/signoff_engine.log
 	$(MAKE) -k check-floorplan check-scan-tile check-scan-engine check-xprop check-random-start check-slvt check-flat check-busplan \
 	    check-clock check-bcast check-noc check-ir
 	grep -h '^SIGNOFF' build/signoff_tile.log build/signoff_engine.log

@@ -70,9 +70,14 @@ Sequencer issue register and request slice     1       212.5           about 150
 Tile pin registers (S4 and outputs)            8       tile pin strip  row line, within the pin group
 =============================================  ======  ==============  ===================================
 
-Placement holds the broadcast stations to their places by regions. The other
-stations are not yet held, and the check compares where they were placed
-with this table. Trunk station 0 of the weight trunk and of the result buses
+Placement holds every station of the table, and the bank write, address
+and enable registers beside S1, to a box on its line (Ettringite-MME
+floorplan, section 3.3). Lines inside the bank block get a box across the
+centre channel. The trunk and row 0 and row 3 lines, at or beyond the edges
+of the block, get a wider box just outside it, so the trunk stations stand
+about 7 um north of *y* = 512 and about 6 um south of *y* = 168. The port
+registers are held to the port band along the north edge (section 3.5). The
+check compares where the registers were placed with this table. Trunk station 0 of the weight trunk and of the result buses
 serves rows 0 and 1, and trunk station 1 serves rows 2 and 3. Each row
 station serves the west and the east tile of its row.
 
@@ -246,12 +251,26 @@ Total                                             2,005
 ================================================  =====  ==========
 
 Vertical segments longer than about 200 um are planned on M7 and shorter
-ones on M5. The spine is 185 um wide. M7 has 2,890 tracks over it at a pitch
-of 64 nm, and every third one belongs to the NoC, which leaves 1,927 to the
-engine, or about 1,285 after the one-track supply straps, which take the
-engine track pair of every third group. M5 has 3,854 tracks at a pitch of
-48 nm, about 3,500 after its supply straps. The long runs therefore take
-about 70% of the engine tracks of M7 left free, and the rest about 32% of M5. Clock nets stay off M7 and run on M4 to M6.
+ones on M5. Clock nets stay off M7 and run on M4 to M6. The M7 tracks over
+the spine, between the tile columns, are shared as listed below, from the
+bus plan check on the routed engine of run route-7.
+
+======================================  ======  =====================================
+Owner                                   Tracks  Use
+======================================  ======  =====================================
+NoC of the chip, every third track      1,018   empty in the engine's layout
+Engine supply straps (VDD, VSS)         680     one track wide, 2 of every 9 tracks
+Engine signals                          1,356   142,670 um of wire, 15.5% of their length
+Total over the spine (x = 107 to 303)   3,054
+======================================  ======  =====================================
+
+The straps were kept as they are. Global routing of that layout used 2.4% of
+the M7 capacity of the whole outline, with no overflow on any layer, so no
+signal competes for the strap tracks. Over the tiles M7 carries only the
+straps, which feed each tile's 121 mA and hold the IR drop (Ettringite-MME
+floorplan, section 6), so thinning them there would gain no signal track.
+M5 has 3,854 tracks over the spine at a pitch of 48 nm, about 3,500 after its
+supply straps.
 
 The row taps of one row and one side carry about 255 wires (B5, L5, R1 and
 ``scan_en``). A row band of 162 um holds 2,531 tracks of M6, so the taps take
@@ -310,46 +329,69 @@ the segment's wire shapes on M7, all of which lie on engine tracks.
 Slack is the worst setup slack at the slow corner with the layout's own
 extraction (``shift`` marks the scan nets, which are timed in that mode).
 
-====  ======  ===========  =================  =========  ========  =========  ==========
-ID    Paths   Length (um)  Layers used        Repeaters  Planned   M7 shapes  Slack (ps)
-====  ======  ===========  =================  =========  ========  =========  ==========
-B1    64      204          M2,M3,M4,M5,M6,M7  0 to 8     1         1372       155.1
-B2    36      241          M2,M3,M4,M5,M6,M7  0 to 6     0         24         425.8
-B3    160     183          M2,M3,M4,M5,M6,M7  4 to 8     0         468        433.5
-B4    320     95           M2,M3,M4,M5,M6,M7  2 to 4     0         342        463.0
-B5    640     152          M2,M3,M4,M5,M6,M7  2 to 6     0 or 1    828        302.8
-L1    306     195          M2,M3,M4,M5,M6,M7  0 to 6     1         483        227.8
-L2    276     139          M2,M3,M4,M5,M6,M7  1 to 4     0         237        490.2
-L3    273     303          M2,M3,M4,M5,M6,M7  0 to 9     1         1255       418.6
-L4    1120    197          M2,M3,M4,M5,M6,M7  0 to 6     0         430        448.0
-L5    1112    316          M2,M3,M4,M5,M6,M7  1 to 7     0 or 1    1903       298.2
-R1    273     532          M2,M3,M4,M5,M6,M7  1 to 12    0 or 1    969        278.7
-R2    302     187          M2,M3,M4,M5,M6,M7  0 to 7     0         81         413.0
-R3    156     134          M2,M3,M4,M5,M6,M7  0 to 4     0         6          478.8
-R4    152     94           M2,M3,M4,M5,M6,M7  0 to 6     1         6          414.7
-R5    277     170          M2,M3,M4,M5,M6,M7  0 to 5     0         297        424.0
-R6    10      349          M2,M3,M4,M5,M6,M7  5 to 7     1         210        293.3
-A1    387     104          M2,M3,M4,M5,M6,M7  0 to 4     1         78         504.9
-A2    4096    521          M2,M3,M4,M5,M6,M7  3 to 17    2 to 4    75745      238.9
-Q1    1047    96           M2,M3,M4,M5,M6,M7  0 to 7     2         267        266.2
-Q2    264     190          M2,M3,M4,M5,M6,M7  0 to 10    2         1005       258.3
-Q3    100     35           M2,M3,M4,M5        0 to 5     1         0          260.1
-Q4    113     96           M2,M3,M4,M5,M6     0 to 6     2         0          351.2
-Q5    142     39           M2,M3,M4,M5        0 to 6     2         0          208.7
-Q6    40      165          M2,M3,M4,M5,M6,M7  0 to 5     0         30         231.7
-T1    1       187          M2,M3,M4,M5,M6     6          1         0          428.6
-T2    1317    411          M2,M3,M4,M5,M6,M7  1 to 10    tree      1692       257.0
-E1    8482    695          M2,M3,M4,M5,M6,M7  976        tree      79         shift
-C1    64      613          M2,M3,M4,M5,M6,M7  1 to 16    2 or 3    475        shift
-====  ======  ===========  =================  =========  ========  =========  ==========
+==  =====  ===========  =================  =========  =======  =========  ==========
+ID  Paths  Length (um)  Layers used        Repeaters  Planned  M7 shapes  Slack (ps)
+==  =====  ===========  =================  =========  =======  =========  ==========
+B1  64     212          M2,M3,M4,M5,M6,M7  0 to 9     1        1113       154.8
+B2  37     197          M2,M3,M4,M5,M6,M7  0 to 6     0        18         425.5
+B3  160    199          M2,M3,M4,M5,M6,M7  4 to 8     0        685        399.6
+B4  320    105          M2,M3,M4,M5,M6,M7  1 to 5     0        651        443.8
+B5  640    147          M2,M3,M4,M5,M6,M7  2 to 6     0 or 1   1359       345.2
+L1  274    197          M2,M3,M4,M5,M6,M7  0 to 7     1        744        216.0
+L2  269    174          M2,M3,M4,M5,M6,M7  1 to 5     0        689        525.4
+L3  269    544          M2,M3,M4,M5,M6,M7  7 to 14    1        4485       374.2
+L4  1069   91           M2,M3,M4,M5,M6,M7  1 to 5     0        1437       469.0
+L5  1112   245          M2,M3,M4,M5,M6,M7  2 to 8     0 or 1   4024       318.0
+R1  273    242          M2,M3,M4,M5,M6,M7  1 to 7     0 or 1   716        335.0
+R2  274    180          M2,M3,M4,M5,M6,M7  1 to 5     0        233        482.1
+R3  169    30           M2,M3,M4,M5        0 to 2     0        0          530.2
+R4  136    398          M2,M3,M4,M5,M6,M7  7 to 11    1        1126       374.9
+R5  259    83           M2,M3,M4,M5,M6,M7  0 to 3     0        36         505.5
+R6  10     80           M2,M3,M4,M5,M6,M7  3 to 5     1        45         200.3
+A1  331    184          M2,M3,M4,M5,M6,M7  0 to 6     1        297        434.9
+A2  4096   564          M2,M3,M4,M5,M6,M7  3 to 14    2 to 4   118585     282.9
+Q1  1053   150          M2,M3,M4,M5,M6,M7  0 to 7     2        390        228.6
+Q2  271    175          M2,M3,M4,M5,M6,M7  0 to 9     2        1242       227.3
+Q3  141    61           M2,M3,M4,M5,M6,M7  0 to 5     1        9          268.2
+Q4  108    97           M2,M3,M4,M5,M6,M7  3 to 8     2        273        236.0
+Q5  142    56           M2,M3,M4           0 to 5     2        0          284.0
+Q6  39     143          M2,M3,M4,M5,M6,M7  0 to 5     0        63         209.1
+T1  1      274          M2,M3,M4,M5,M6,M7  8          1        3          446.4
+T2  1317   512          M2,M3,M4,M5,M6,M7  1 to 12    tree     2246       255.0
+E1  8482   695          M2,M3,M4,M5,M6,M7  1023       tree     53         shift
+C1  64     613          M2,M3,M4,M5,M6,M7  1 to 16    2 or 3   96         shift
+==  =====  ===========  =================  =========  =======  =========  ==========
 
 The figures are those of the bus plan check's report on the routed engine
-of commit b5119e3, which leaves all 2,135 reserved M7 tracks empty. Every segment meets timing, the tightest being B1 at 155 ps. Three
-segments are longer than planned, because only the broadcast stations are
-held to their places by regions: R1 (532 um against up to 170 um) and L5
-(316 um against up to 170 um) reach across a row from stations that the
-placer moved toward the spine's middle, and A2 spreads over both pin
-channels (521 um against about 225 um). Their slack still exceeds 230 ps.
+of run route-7 of the run table (port band and station boxes), which
+leaves all 2,135 reserved M7 tracks empty. Every
+segment meets timing, the tightest being B1 at 155 ps. The port registers
+now stand at their pins, and the stations of the trunk lines and of rows 0
+and 3 in their boxes, so R2 to R5, L2, L4, A1 and the north ports keep to
+the plan or fall below it.
+
+Five segments are longer than planned, and the plan is corrected to the
+lengths below. None of them binds: each has over 280 ps of slack.
+
+====  ==============  ==============  ===========================================================
+ID    Planned (um)    Routed (um)     Reason
+====  ==============  ==============  ===========================================================
+R1    up to 170       242             The row 1 and row 2 result stations are not held: inside
+                                      the bank block the centre channel must keep its room for
+                                      the repeaters of the vertical buses (Ettringite-MME
+                                      floorplan, section 3.3).
+L5    up to 170       245             The same for the row 1 and row 2 load stations.
+A2    about 225       564             The bank write, address and enable registers are not held
+                                      beside S1, for the same reason, and the placer keeps them
+                                      near the north band.
+L3    about 362       545             The weight distributor is not held. It stands near the
+                                      weight port band, about 180 um north of its planned
+                                      place.
+R4    about 357       398             The result head stands in the trunk 0 box, 7 um north of
+                                      the gap line, and trunk station 1 about 6 um south of its
+                                      line.
+====  ==============  ==============  ===========================================================
+
 The sequencer links came out shorter than planned, since the placer drew
 their far ends toward the sequencer. The repeater counts exceed the plan on
 most segments, because the layout's repair also buffers for slew, hold and

@@ -241,9 +241,10 @@ The findings of the second review are listed below.
        the engine add a stand-in wire on every reserved track, so the
        timing views carry the NoC's load, and the ECO repairs setup with
        the couplings to them doubled and hold with them left out.
-     - NoC coupling check: grounded wires and the Miller 2 setup bound meet
-       timing; the Miller 0 hold bound misses by 3.3 ps on one port path
-       and stays open
+     - NoC coupling check on run route-7: grounded wires (+10.0 ps SS
+       setup), the Miller 2 setup bound (+4.7 ps) and the Miller 0 hold
+       bound (+9.3 ps FF) meet timing, once the port registers stand at
+       their pins
    * - F4
      - After a reset of one domain alone the core lost its configuration
        while CTRL still held it, so the engine ran with values that software

@@ -158,13 +158,38 @@ S2 trunk station          2       212.5          512 and 168          86 um to e
 S3 row station            4       212.5          598, 426, 254, 82    97.5 um to the pins
 ========================  ======  =============  ===================  ====================
 
-The weight trunk (256 bits) runs from the north band to the four row
-stations, and each beat feeds the west and the east tile of one row in the
-same cycle. The eight 32-bit result buses run back to the scatter in the
-north band, and the activation write bus (256 bits) runs from the north band
-into the bank block. Long vertical runs use M7 and M5, and row taps to the
-tiles use M4 and M6. The stations and segments of these buses are planned in
-Ettringite-MME bus plan.
+Placement holds the registers of each station line to a box. Inside the
+bank block a box spans the centre channel (17.8 um between the macro
+halos). The trunk lines and the row 0 and row 3 lines lie at or beyond the
+north and south edges of the block, and their boxes are 54 um wide and stand
+just outside it, so the trunk stations sit about 7 um north of the gap line
+at *y* = 512 and about 6 um south of the one at *y* = 168. A box is as tall
+as its registers need at a density of 0.3, and at least 8.64 um. The lines
+and their boxes are listed below.
+
+========  ===============================================  =====  ==============
+Line      Registers held                                   Cells  Box (um)
+========  ===============================================  =====  ==============
+gap_0_1   S2 of trunk 0 (broadcast, load, result),         760    54.00 x 17.28
+          result head
+row_0     S3 of row 0 (broadcast, load, result)            417    54.00 x 9.72
+row_1     S3 broadcast station of row 1                    80     17.84 x 8.64
+head      S1 broadcast head                                80     17.84 x 8.64
+row_2     S3 broadcast station of row 2                    80     17.84 x 8.64
+gap_2_3   S2 of trunk 1 (broadcast, load, result)          486    54.00 x 11.34
+row_3     S3 of row 3 (broadcast, load, result)            416    54.00 x 9.72
+========  ===============================================  =====  ==============
+
+Inside the block only the broadcast stations are held. The centre channel is
+the only room there for the repeaters of the vertical buses (the weight
+trunk to trunk 1, the activation feed and the result returns), and in trials
+that also held the row 1 and row 2 load and result stations and the bank
+write registers in the channel, the repeaters piled up at the boxes' edges
+and the ECO's reroute left 24 to 434 violations there. The row 1 and row 2
+load and result stations and the write registers are therefore placed
+freely (Ettringite-MME bus plan, section 7). A soft blockage 3 um wide keeps
+global placement off the clock trunk's line down the middle of the channel,
+where the trunk's stages stand.
 
 3.4 Ports
 ---------
@@ -173,6 +198,37 @@ The engine pins are on M5 along the 185 um of the north edge that belongs to
 the spine. The 1,078 signal pins use about one track in three of M5
 (48 nm pitch). They are grouped by interface, and each group faces the block
 of the north band that registers it.
+
+The stream ports (``route_``, ``gather_``, ``act_``, ``weight_`` and
+``result_``) are registered beside their pins. Every register that takes a
+stream input on D, straight or through one cell (the input mux of a skid
+buffer), or drives a stream output through at most a buffer or an
+inverter, is held to a box of the port band: the spine's width is cut into
+boxes 10.8 um wide, and a register goes to the box above which its pin
+stands, data pins taking precedence over valid and ready. The depth of the
+band follows from the fullest box and a density of 0.4, which leaves room
+for the port buffers and the hold buffers of the port paths. It is derived
+in the table below.
+
+==============================  ===========  ==========================================
+Item                            Value        Derivation
+==============================  ===========  ==========================================
+Port registers                  907          floorplan log of the engine layout
+Fullest box                     74 flops     ``weight_`` pins, 0.146 um apart
+Area of the fullest box         27.0 um2     scan flops of 1.35 x 0.27 um
+Band depth                      6.48 um      27.0 / (10.8 x 0.4) = 6.25 um, in pairs of rows
+Register to pin, at most        about 17 um  6.5 um deep and 10.8 um along the edge
+==============================  ===========  ==========================================
+
+Eighteen stream ports have no port register: the reserved bits of
+``route_data`` and ``gather_data``, which are unread or constant,
+``route_ready``, which logic drives, and ``route_valid``, ``gather_ready``
+and ``result_ready``, which reach their registers through more than one
+cell.
+
+A port register that stood far from its pin (188 um at the ``act_data``
+port) left its port path too little setup slack for the hold repair that
+the NoC coupling bound asks for.
 
 4. Macros
 =========

@@ -41,10 +41,9 @@ include a grounded wire of minimum width on every reserved track, and clock
 nets of the engine are kept off M7. The engine's timing repairs take the
 coupling of switching NoC wires as a bound (Ettringite-MME design review,
 finding F3): at a Miller factor of 2 on every NoC wire the engine meets
-setup with 4.6 ps to spare, and at 0 it misses hold by 3.3 ps on one north
-port path (``act_data[145]``), so the chip must keep the NoC wires from
-switching together with the engine's M7 wires near that port, add 3.3 ps
-of hold margin at that input, or time them together with the engine.
+setup with 4.7 ps to spare, and at 0 it meets hold with 9.3 ps (flat
+timing of run route-7). NoC wires that switch with a larger effect than
+these bounds must be timed together with the engine.
 
 3. Ports and budgets
 ====================
