@@ -65,7 +65,7 @@ synth-engine: build/engine/synth.v
 # Each step prints PASS or FAIL with its name. A step whose prerequisite
 # failed prints nothing, and .ci/run counts it as failed.
 TEST_STEPS := bench-tile bench-engine mutants-engine coverage-tile coverage-engine place-tile place-engine route-tile route-engine early-tile early-engine \
-              equiv-tile equiv-engine check-floorplan scan-tile scan-engine xprop random-start slvt
+              equiv-tile equiv-engine check-floorplan scan-tile scan-engine xprop random-start slvt bumps
 
 test: $(addprefix test-,$(TEST_STEPS))
 
@@ -108,6 +108,9 @@ test-xprop:
 test-random-start:
 	$(call step,random-start,$(MAKE) -s check-random-start)
 
+test-bumps:
+	$(call step,bumps,$(MAKE) -s check-bumps)
+
 test-slvt: build/tile/final.v build/engine/final.v
 	$(call step,slvt,$(MAKE) -s check-slvt)
 
@@ -125,7 +128,7 @@ signoff: clean
 	$(MAKE) build/engine/final.def build/engine/final.gds views-engine
 	signoff run signoff/engine.toml -j 6 --record | tee build/signoff_engine.log
 	$(MAKE) -k check-floorplan check-scan-tile check-scan-engine check-xprop check-random-start check-slvt check-flat check-busplan \
-	    check-clock check-bcast check-noc check-ir
+	    check-clock check-bcast check-noc check-ir check-bumps
 	grep -h '^SIGNOFF' build/signoff_tile.log build/signoff_engine.log
 	! grep -q '^SIGNOFF \(FAIL\|ERROR\)' build/signoff_tile.log build/signoff_engine.log
 

@@ -25,7 +25,7 @@ BUS_PLACED_LAYOUT    ?= build/engine/3_place.odb
 
 .PHONY: check-scan-tile check-scan-engine check-xprop check-slvt check-flat check-flat-func \
         check-flat-shift check-busplan check-clock check-clock-tile check-clock-engine check-clock-flat \
-        check-bcast check-noc check-ir
+        check-bcast check-noc check-ir check-bumps
 
 # ------------------------------------------------------------------------------
 # Scan shift
@@ -149,6 +149,14 @@ check-ir:
 	    $(PNR) -exit -no_splash scripts/ir_tiles.tcl > $(CHECKS)/ir_tiles.log 2>&1 \
 	    || { grep -E "ir tiles: missing|ERROR|Error" $(CHECKS)/ir_tiles.log; cat $(CHECKS)/ir_tiles.rpt; exit 1; }
 	cat $(CHECKS)/ir_tiles.rpt
+
+# ------------------------------------------------------------------------------
+# Bump points
+# ------------------------------------------------------------------------------
+# The feed points of the IR analysis in the engine's sign-off configuration
+# equal what their generator writes.
+check-bumps:
+	python3 scripts/bump_points.py --check signoff/engine.toml
 
 # ------------------------------------------------------------------------------
 # Random start
