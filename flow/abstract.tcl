@@ -28,7 +28,26 @@ close $sink
 set ::clock_tree_built 1
 read_sdc $view_sdc
 set_propagated_clock [all_clocks]
-read_spef $build/final.spef
+
+# At the engine, the NoC stand-ins on the reserved M7 tracks are extracted as
+# nets of their own, and their couplings are grounded at this corner's Miller
+# factor, the bound that the engine was closed against. The stand-ins are
+# gone again before the abstract is written.
+if {[info exists noc_layer]} {
+    source flow/noc_wires.tcl
+    add_noc_wires 1
+    extract_parasitics -ext_model_file $rcx_rules
+    write_spef $build/view_${corner}_noc.spef
+    remove_noc_wires
+    set miller [dict get $view_noc_miller $corner]
+    lassign [ground_noc_couplings $build/view_${corner}_noc.spef $build/view_$corner.spef $miller noc_stand_in_] \
+        unit nets dropped
+    file delete $build/view_${corner}_noc.spef
+    puts "abstract: $corner parasitics with $dropped NoC stand-ins at Miller factor $miller"
+    read_spef $build/view_$corner.spef
+} else {
+    read_spef $build/final.spef
+}
 
 # ------------------------------------------------------------------------------
 # LEF abstract
@@ -70,6 +89,23 @@ if {$corner eq "slow"} {
         if {![regsub $pattern $text "\\1$strips" text]} {
             error "abstract: no $noc_layer blockage in $lef"
         }
+
+        # Above the engine's own layers the abstract holds only the supply
+        # pins, where the chip's grid lands, and implant layers block nothing.
+        set first [string first "\n  OBS\n" $text]
+        set last [string first "\n  END" $text [expr {$first + 1}]]
+        if {$first < 0 || $last < 0} {
+            error "abstract: no obstruction section in $lef"
+        }
+        set blocks [string range $text $first $last]
+        foreach layer [regexp -all -inline {LAYER \S+ ;} $blocks] {
+            set name [lindex $layer 1]
+            if {$name ni $abstract_obstruction_layers} {
+                regsub -all "\n\\s+LAYER $name ;\n(\\s+RECT\[^\n\]*\n)+" $blocks "\n" blocks
+            }
+        }
+        set text [string replace $text $first $last $blocks]
+
         set sink [open $lef w]
         puts -nonewline $sink $text
         close $sink
@@ -80,4 +116,22 @@ if {$corner eq "slow"} {
 # ------------------------------------------------------------------------------
 # Timing view
 # ------------------------------------------------------------------------------
-write_timing_model -library_name ${design}_$corner -cell_name $design $build/${design}_$corner.lib
+set view $build/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $view
+
+# The bound on the NoC coupling heads the engine's view
+if {[info exists noc_layer]} {
+    set source [open $view]
+    set text [read $source]
+    close $source
+    set sink [open $view w]
+    puts $sink "/*"
+    puts $sink " * $design at the $corner corner, from its routed layout."
+    puts $sink " * NoC coupling: every wire on the reserved $noc_layer tracks (one track in"
+    puts $sink " * $noc_track_step from the west edge) is taken at Miller factor $miller on its"
+    puts $sink " * coupling to the engine's wires. The chip's NoC wires must switch within"
+    puts $sink " * that bound, or be timed together with the engine."
+    puts $sink " */"
+    puts -nonewline $sink $text
+    close $sink
+}

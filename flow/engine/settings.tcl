@@ -153,6 +153,12 @@ set noc_track_step  3
 # Miller factor of the couplings to the NoC wires in the ECO's repair rounds,
 # by corner (design review F3): setup at the slow corner, hold at the fast.
 set noc_miller      {slow 2 fast 0}
+# The timing views take the same bounds, and the typical view the grounded
+# wires.
+set view_noc_miller {slow 2 typical 1 fast 0}
+# The abstract blocks the engine's routing layers and leaves M8 and M9 to the
+# chip, apart from the supply pins on M9.
+set abstract_obstruction_layers {M1 M2 M3 M4 M5 M6 M7}
 
 # ------------------------------------------------------------------------------
 # Power grid
