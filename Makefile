@@ -52,6 +52,7 @@ CHECK_NETLIST_engine := build/engine/final.v
 include tools/tools.mk
 include flow/layout.mk
 include scripts/checks.mk
+include flow/handoff.mk
 
 # ------------------------------------------------------------------------------
 # Synthesis

@@ -25,7 +25,7 @@ BUS_PLACED_LAYOUT    ?= build/engine/3_place.odb
 
 .PHONY: check-scan-tile check-scan-engine check-xprop check-slvt check-flat check-flat-func \
         check-flat-shift check-busplan check-clock check-clock-tile check-clock-engine check-clock-flat \
-        check-bcast check-noc check-ir check-bumps
+        check-bcast check-noc check-ir check-bumps check-abstract check-pins
 
 # ------------------------------------------------------------------------------
 # Scan shift
@@ -149,6 +149,27 @@ check-ir:
 	    $(PNR) -exit -no_splash scripts/ir_tiles.tcl > $(CHECKS)/ir_tiles.log 2>&1 \
 	    || { grep -E "ir tiles: missing|ERROR|Error" $(CHECKS)/ir_tiles.log; cat $(CHECKS)/ir_tiles.rpt; exit 1; }
 	cat $(CHECKS)/ir_tiles.rpt
+
+# ------------------------------------------------------------------------------
+# Abstract
+# ------------------------------------------------------------------------------
+# The engine's LEF against its layout, netlist and GDS, the frozen outline
+# and the reserved NoC tracks
+ABSTRACT_LEF     ?= build/engine/mme_engine.lef
+ABSTRACT_OUTLINE ?= 409.806x679.860
+
+check-abstract:
+	@mkdir -p $(CHECKS)
+	python3 scripts/check_abstract.py --lef $(ABSTRACT_LEF) --def build/engine/final.def \
+	    --netlist build/engine/final.v --gds build/engine/final.gds --top mme_engine \
+	    --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt --outline $(ABSTRACT_OUTLINE) \
+	    --noc-layer M7 --noc-step 3 --supply-layer M9 --obstruction-layers "M1 M2 M3 M4 M5 M6 M7" \
+	    --report $(CHECKS)/abstract.rpt
+
+# The pin table of the integration notes equals what its generator reads
+# from the abstract
+check-pins:
+	python3 scripts/pin_table.py --lef $(ABSTRACT_LEF) --def build/engine/final.def --check doc/pins.rst
 
 # ------------------------------------------------------------------------------
 # Bump points
