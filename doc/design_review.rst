@@ -6,10 +6,12 @@ The plan was reviewed against the requirements before any design work, and a
 second review followed the changes to resets, crossings and the NoC tracks.
 Changes to the architecture made during the RTL design are listed in
 section 3. Each entry below is stated with its failing case, its severity, the
-fix or the reason for none, and the testbench run or flow run that covers it.
-Testbench runs are named by their ``test`` argument. The flow runs are
-placement, flat timing, the scan shift simulation and the four-state
-simulation.
+fix or the reason for none, and the test or run that covers it with its
+result. Testbench runs are named by their ``test`` argument, and the own
+checks by their make target. The testbench and the RTL have not changed
+since 744b55d, where the sign-off bench step passed with all twelve runs
+(run record "First mutant runs", section 4). Run names such as route-7 are
+those of the run table.
 
 1. Plan review
 ==============
@@ -24,7 +26,7 @@ The serious findings of the plan review are listed below.
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Covered by, result
    * - R1
      - A list word had no room for the token, which was implied by the
        arrival address. Records for tokens 37, 5 and 200 arriving first were
@@ -37,7 +39,7 @@ The serious findings of the plan review are listed below.
        arrived rows only. Duplicate tokens and experts of 64 or more are
        rejected and flagged.
      - ``test=regroup``: records out of token order, a duplicate token, an
-       expert out of range, a short batch after a full one
+       expert out of range, a short batch after a full one. Pass at 744b55d.
    * - R2
      - Results in ascending token order within a group cannot happen when a
        block is reused by all pairs, and the two beats of a token shared
@@ -45,7 +47,8 @@ The serious findings of the plan review are listed below.
      - serious
      - Results leave by block, then token, then half. The tag carries token,
        slot, block and half.
-     - ``test=groups``: order and tags of a 3-token group over 2 blocks
+     - ``test=groups``: order and tags of a 3-token group over 2 blocks.
+       Pass at 744b55d.
    * - R3
      - Nothing told the memory system what to send. An expert split into
        groups of 16 and 4 needs its codes twice and an empty expert none, so
@@ -54,15 +57,16 @@ The serious findings of the plan review are listed below.
      - Gather requests carry a kind and follow a fixed program in the order
        of use. Weight beats carry expert and block, checked on arrival.
      - ``test=groups`` (20-token expert, empty experts), ``test=weights``
-       (a mismatching beat flagged)
+       (a mismatching beat flagged). Both pass at 744b55d.
    * - R4
      - The two tokens of a pair in one single-port macro need two reads a
        cycle.
      - serious
      - Bank slot *t* in macro *t* mod 8, row 128 (*t* div 8) + beat, both
        macros read in each cycle.
-     - ``test=workload`` on 16-token groups, RTL assertion that the two
-       macros read differ
+     - ``test=workload`` on 16-token groups, and the assertion of the
+       activation bank that each pair read enables two macros (one without
+       token B), active in every run. Pass at 744b55d.
    * - R5
      - Groups of 1 to 3 tokens starve the weight port. The next codebook
        and the codes of the next block do not fit, and a stream ordered by
@@ -72,8 +76,9 @@ The serious findings of the plan review are listed below.
        east tile of a row together. The peak rate is stated for groups of at
        least 3 tokens over at least 2 blocks, and the rate of smaller groups
        is specified.
-     - ``test=workload`` (lane occupancy of at least 990 per mille),
-       ``test=groups`` (rate of consecutive 1-token groups)
+     - ``test=workload`` (lane occupancy 997 per mille against at least
+       990, sign-off run signoff-6), ``test=groups`` (rate of consecutive
+       1-token groups). Both pass at 744b55d.
    * - R6
      - A reset of one domain alone corrupted the toggles and handshakes
        between the clocks. An APB reset mid-batch decoded a second command,
@@ -85,7 +90,7 @@ The serious findings of the plan review are listed below.
        need the core complete at once with an error during a core reset.
      - ``test=reset_core``, ``test=reset_apb``, ``test=reset_both``: each
        reset alone and together, in each cycle of each handshake, and an
-       access in the first cycle after each reset
+       access in the first cycle after each reset. All pass at 744b55d.
    * - R7
      - The tiles left reset up to 4 cycles after the spine, so the first
        weight beat after reset was dropped by a tile still in reset.
@@ -94,21 +99,25 @@ The serious findings of the plan review are listed below.
        the farthest tile. The minimum reset length covers the synchronizer,
        the station depth and the handshakes.
      - ``test=reset_core``: first beat in the first ready cycle, to tiles in
-       rows 0 and 3
+       rows 0 and 3. Pass at 744b55d.
    * - R8
      - A synchronous reset could not reach registers behind a clock gate that
        the reset itself closed, so a codebook select stayed at 1 or X.
      - serious
      - Each clock gate is also opened by its reset and by ``scan_en``.
-     - Four-state simulation (reset while idle, no unknown control output),
-       ``test=reset_core`` (reset in the middle of an expert)
+     - Four-state simulation (``check-xprop``, reset while idle, no unknown
+       control output): pass at adf89da. ``test=reset_core`` (reset in the
+       middle of an expert): pass at 744b55d.
    * - R9
      - Stitching by location mixed ``apb_clk`` and ``clk`` flops in one
        chain, an untimed shift hop that failed hold by about 140 ps.
      - serious
      - One clock domain to a chain.
-     - Scan shift simulation through all chains, shift-mode hold at the
-       fast corner in flat timing
+     - Scan shift simulation through all chains (``check-scan-tile``,
+       ``check-scan-engine``): 4 tile and 37 engine chains shifted end to
+       end at 72c3304, pass in CI at b5119e3. It has not yet run on the
+       netlist of route-7, which is open. Shift-mode hold at the fast
+       corner in flat timing (``check-flat-shift``): +9.3 ps on route-7.
    * - R10
      - North port budgets counted from a clock arriving at 0. With about
        400 ps of insertion all outputs missed by about 120 ps.
@@ -118,8 +127,12 @@ The serious findings of the plan review are listed below.
        publish the insertion delay. An early clock branch for the port
        registers was rejected, because it breaks the port register skew
        rule.
-     - Engine sign-off timing in ``func`` at the slow and fast corners,
-       insertion delay in the integration notes from the routed run
+     - Engine sign-off timing in ``func``: setup +8.5 ps at SS and hold
+       +11.7 ps at FF (signoff-6, layout of b5119e3). The sign-off of the
+       route-7 layout is open, since its run has not ended, and the ECO
+       reads +4.7 ps and +10.2 ps on it. Port registers within 6.4 ps of
+       the mean on route-7. Insertion delay published in Ettringite-MME
+       integration notes, section 5.
    * - R11
      - The floorplan did not close. Four rows of 155 um and three channels
        gave 650 um against 640 um, and a 4 x 4 bank block 149 um wide left
@@ -127,8 +140,9 @@ The serious findings of the plan review are listed below.
      - serious
      - Outline of about 425 x 680 um, spine of about 185 um with two 8 um pin
        channels and a 20 um centre channel.
-     - Placement of the engine with the floorplan check (utilization,
-       channels, macro orientation, pin sides)
+     - Placement of the engine with the floorplan check
+       (``check-floorplan``: utilization, channels, macro orientation, pin
+       sides): pass at adf89da, 69.8% of the core against at most 75%.
    * - R12
      - The SRAM models of the kit OR a write into the old word and drive X
        after a cycle without a read, so a reloaded codebook read 0x78787878
@@ -137,7 +151,8 @@ The serious findings of the plan review are listed below.
      - Own model for each macro type, used at both levels, and read data
        used only in the cycle after its read.
      - ``test=reload``: a codebook and a list reloaded with other data,
-       gate-level runs with the own models
+       pass at 744b55d. Gate-level runs with the own models (sign-off
+       ``gatesim``): pass in signoff-6.
    * - R13
      - A partial sum chosen by cycle parity makes the result depend on
        stalls. Sums 2^18, 2^-6, -2^18, 2^-6 gave 2^-5 without a bubble and
@@ -145,7 +160,7 @@ The serious findings of the plan review are listed below.
      - serious
      - Partial sum chosen by the parity of the step index.
      - ``test=stalls``: stalls within rows, compared bit for bit with the
-       model
+       model. Pass at 744b55d.
 
 The minor findings are listed below.
 
@@ -157,47 +172,51 @@ The minor findings are listed below.
      - Finding
      - Severity
      - Outcome
-     - Covered by
+     - Covered by, result
    * - m1
      - The row-end addition of the two partial sums needs an adder outside
        the loop.
      - minor
      - One FP32 combine adder per tile, shared by its lanes.
-     - All testbench runs, ``test=special`` for the adder rules
+     - All testbench runs, ``test=special`` for the adder rules. All pass
+       at 744b55d.
    * - m2
      - Single-buffered lists idle the engine for about 3,000 cycles a batch.
      - minor
      - Accepted. ``route_ready`` stays low until the last row of the batch
        has been issued.
-     - ``test=regroup`` (two batches back to back)
+     - ``test=regroup`` (two batches back to back). Pass at 744b55d.
    * - m3
      - A core reset while ``result_valid`` is high and ``result_ready`` low
        withdraws the beat.
      - minor
      - Stated in the interface and integration notes.
-     - ``test=reset_core``
+     - ``test=reset_core``. Pass at 744b55d.
    * - m4
      - A buffer freed on the issue of its last read can be overwritten
        before the far tiles read it.
      - minor
      - Buffers are released on the report of the last read from the tiles.
-     - ``test=reload``, ``test=backpressure``
+     - ``test=reload``, ``test=backpressure``. Both pass at 744b55d.
    * - m5
      - The flat 50 ps hold time of the SRAM inputs at all corners needs
        hold buffers on about 5,500 SRAM input pins.
      - minor
      - Included in the cell estimates. Hold at the fast corner is watched.
-     - Flat timing, hold at the fast corner
+     - Flat timing, hold at the fast corner (``check-flat``): +9.3 ps on
+       route-7.
    * - m6
      - The hop from S4 to S5 inside the tile can reach 190 um.
      - minor
      - Hop lengths corrected in the broadcast plan.
-     - Tile placement and flat timing
+     - Tile sign-off timing: setup +20.0 ps at SS (signoff-2, 72c3304).
+       Flat timing (``check-flat``): setup +10.0 ps at SS on route-7.
    * - m7
      - The two-stage accumulate is frozen by the bit-exact order.
      - minor
      - The lane is trial-synthesized before the model is frozen.
-     - Tile synthesis and placement timing
+     - Tile placement timing: +17.7 ps at SS (place-1). Tile sign-off
+       timing: +20.0 ps (signoff-2, 72c3304).
 
 2. Second review
 ================
@@ -212,7 +231,7 @@ The findings of the second review are listed below.
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Covered by, result
    * - F1
      - After a core reset alone, the memory system still delivers beats of
        requests issued before the reset, and they fill the bank of the new
@@ -221,7 +240,8 @@ The findings of the second review are listed below.
      - A 2-bit epoch, incremented at each core reset release, is carried by
        each request and echoed by each beat. Beats of another epoch are
        accepted and discarded.
-     - ``test=reset_core``: owed beats delivered after the reset
+     - ``test=reset_core``: owed beats delivered after the reset. Pass at
+       744b55d.
    * - F2
      - An asynchronously asserted reset violates the setup of the registers
        and clock-gate enables that it drives.
@@ -229,9 +249,12 @@ The findings of the second review are listed below.
      - Plain two-flop synchronizers with synchronous assertion and release.
        The minimum reset length counts the synchronizer with both clocks
        running.
-     - ``test=reset_core``, ``test=reset_apb``, ``test=reset_both`` from a
-       random start state, four-state simulation, flat timing of the reset
-       paths
+     - ``test=reset_core``, ``test=reset_apb``, ``test=reset_both``: pass
+       at 744b55d. Random start check (``check-random-start``): power-on,
+       core, APB and both resets from eight random start states, pass at
+       adf89da. Four-state simulation: pass at adf89da. Flat timing of the
+       reset paths (``check-flat``): +10.0 ps setup, +9.3 ps hold on
+       route-7.
    * - F3
      - The NoC wires on the reserved M7 tracks are absent when the engine is
        timed, so the coupling and load they add to the neighbouring engine
@@ -241,10 +264,10 @@ The findings of the second review are listed below.
        the engine add a stand-in wire on every reserved track, so the
        timing views carry the NoC's load, and the ECO repairs setup with
        the couplings to them doubled and hold with them left out.
-     - NoC coupling check on run route-7: grounded wires (+10.0 ps SS
-       setup), the Miller 2 setup bound (+4.7 ps) and the Miller 0 hold
-       bound (+9.3 ps FF) meet timing, once the port registers stand at
-       their pins
+     - NoC coupling check (``check-noc``, run noc-3 on route-7): grounded
+       wires (+10.0 ps SS setup), the Miller 2 setup bound (+4.7 ps) and
+       the Miller 0 hold bound (+9.3 ps FF) meet timing, once the port
+       registers stand at their pins. Pass.
    * - F4
      - After a reset of one domain alone the core lost its configuration
        while CTRL still held it, so the engine ran with values that software
@@ -252,7 +275,7 @@ The findings of the second review are listed below.
      - serious
      - CTRL is sent again after either reset ends and applied at the next
        batch start. Readies stay low after a core reset until it arrives.
-     - ``test=reset_core``, ``test=reset_apb``
+     - ``test=reset_core``, ``test=reset_apb``. Both pass at 744b55d.
 
 3. Design changes
 =================
@@ -268,7 +291,7 @@ listed below.
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Covered by, result
    * - D1
      - The plan scaled each result and rounded it to BF16 before the staging
        write. The eight tiles deliver their results in the same cycle, so
@@ -282,4 +305,4 @@ listed below.
        row (Ettringite-MME specification, section 3.7). The scatter came to
        3,561 cells in trial synthesis.
      - ``test=special`` (scaling rules), ``test=backpressure`` (result port
-       held not ready), ``test=workload`` (rate)
+       held not ready), ``test=workload`` (rate). All pass at 744b55d.

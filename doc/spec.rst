@@ -458,3 +458,62 @@ its clock-to-output. That latency is not part of the output budget, because the
 budgets count from the mean clock arrival at the tile registers. The budgets
 therefore hold in flat timing only when the engine clock tree gives the
 station registers the same arrival as the tile registers.
+
+7.3 Known risks
+---------------
+
+The requirements name four risks of the architecture. The routed engine of
+run route-7 (commit cc6d199) answers each of them with the figures in the
+table below. Slacks are setup slacks at the slow corner with the derates
+and uncertainty of section 7.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 52 24
+
+   * - Risk
+     - Figure of the routed engine
+     - Record
+   * - The 64-bit activation broadcast fans out to every lane's multipliers
+       along the full spine, inside its fixed latency, with two thirds of M7
+       left.
+     - The broadcast reaches the lane operand registers in 5 register stages
+       in all eight tiles. Its segments B1 to B5 meet timing with at least
+       +154.8 ps (B1, behind the bank SRAM access), and B5 drives 640 paths
+       to the pins of all eight tiles with +345.2 ps. Of the 3,054 M7 tracks
+       over the spine, 1,018 belong to the NoC and 680 carry supply straps,
+       which leaves 1,356 tracks (44%) to signals. Their wires fill 15.5% of
+       the length of those tracks, and global routing used 2.4% of the M7
+       capacity with no overflow on any layer.
+     - Broadcast latency and bus plan checks on route-7, Ettringite-MME bus
+       plan, sections 4 and 7
+   * - The 256-bit weight stream and eight 32-bit result buses compete for
+       the same tracks.
+     - The two buses meet on M7 over the bank block, where the weight trunk
+       runs south to trunk station 1 (L3, 269 bits, 545 um, 4,485 M7
+       shapes) and the results of rows 2 and 3 return north from it (R4,
+       140 bits, 398 um, 1,126 M7 shapes). L3 meets timing with +374.2 ps
+       and R4 with +374.9 ps. Every weight segment (L1 to L5) keeps at
+       least +216.0 ps and every result segment (R1 to R6) at least
+       +200.3 ps. Routing ended with no overflow and no violation.
+     - Bus plan check on route-7, Ettringite-MME bus plan, section 7, run
+       table row route-7
+   * - Inside the tile, the codebook read, decode and multiply path starts
+       behind a 218 ps SRAM access.
+     - The codebook read has a pipeline stage of its own, from the SRAM
+       clock to the weight register (C2), with the access derated to
+       240 ps. The code word is decoded into the codebook address in the
+       stage before it, and the products follow in the stage after it
+       (section 4.2). The worst path behind a codebook read, into a lane's
+       weight register, has +336.8 ps, and the worst behind a code buffer
+       read +336.7 ps.
+     - Codebook path check (``check-codebook``) on the tile of route-7,
+       rebuilt at adf89da
+   * - Tile pins must reach the spine from both mirrored orientations.
+     - Every tile pin is on the spine-facing edge, and mirroring keeps
+       their order. The row segments join all eight tiles, four placed MY
+       and four R0: B5 with 640 paths (longest 147 um, +345.2 ps), L5 with
+       1,112 paths (245 um, +318.0 ps) and R1 with 273 paths (242 um,
+       +335.0 ps). All 64 tile chain hops (C1) join their pins. The check
+       does not report the two orientations apart.
+     - Bus plan check on route-7, Ettringite-MME bus plan, section 7

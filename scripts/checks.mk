@@ -25,7 +25,7 @@ BUS_PLACED_LAYOUT    ?= build/engine/3_place.odb
 
 .PHONY: check-scan-tile check-scan-engine check-xprop check-slvt check-flat check-flat-func \
         check-flat-shift check-busplan check-clock check-clock-tile check-clock-engine check-clock-flat \
-        check-bcast check-noc check-ir check-bumps check-abstract check-pins
+        check-bcast check-noc check-ir check-bumps check-abstract check-pins check-codebook
 
 # ------------------------------------------------------------------------------
 # Scan shift
@@ -52,6 +52,21 @@ check-slvt:
 	@mkdir -p $(CHECKS)
 	TILE_NETLIST=$(CHECK_NETLIST_tile) ENGINE_NETLIST=$(CHECK_NETLIST_engine) \
 	    REPORT=$(CHECKS)/slvt_share.rpt tclsh scripts/slvt_share.tcl
+
+# ------------------------------------------------------------------------------
+# Codebook path
+# ------------------------------------------------------------------------------
+# The tile's paths behind its SRAM reads, on its own extracted layout
+CODEBOOK_REQUIRED ?= 0
+
+check-codebook:
+	@mkdir -p $(CHECKS)
+	rm -f $(CHECKS)/codebook_path.rpt
+	NETLIST=$(FLAT_NETLIST_tile) SPEF=$(FLAT_SPEF_tile) REQUIRED=$(CODEBOOK_REQUIRED) REPORT=$(CHECKS)/codebook_path.rpt \
+	    $(PNR) -exit -no_splash scripts/codebook_path.tcl > $(CHECKS)/codebook_path.log 2>&1 \
+	    || { grep -E "codebook path:|Error" $(CHECKS)/codebook_path.log; exit 1; }
+	cat $(CHECKS)/codebook_path.rpt
+	grep -q "^PASS codebook path" $(CHECKS)/codebook_path.rpt
 
 # ------------------------------------------------------------------------------
 # Flat timing
