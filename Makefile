@@ -53,6 +53,7 @@ include tools/tools.mk
 include flow/layout.mk
 include scripts/checks.mk
 include flow/handoff.mk
+include scripts/views.mk
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -66,7 +67,7 @@ synth-engine: build/engine/synth.v
 # Each step prints PASS or FAIL with its name. A step whose prerequisite
 # failed prints nothing, and .ci/run counts it as failed.
 TEST_STEPS := bench-tile bench-engine mutants-engine coverage-tile coverage-engine place-tile place-engine route-tile route-engine early-tile early-engine \
-              equiv-tile equiv-engine check-floorplan scan-tile scan-engine xprop random-start slvt bumps
+              equiv-tile equiv-engine check-floorplan scan-tile scan-engine xprop random-start slvt bumps abstract pins codebook
 
 test: $(addprefix test-,$(TEST_STEPS))
 
@@ -109,6 +110,15 @@ test-xprop:
 test-random-start:
 	$(call step,random-start,$(MAKE) -s check-random-start)
 
+test-abstract: build/engine/mme_engine.lef build/engine/final.gds
+	$(call step,abstract,$(MAKE) -s check-abstract)
+
+test-pins: build/engine/mme_engine.lef
+	$(call step,pins,$(MAKE) -s check-pins)
+
+test-codebook: build/tile/final.v
+	$(call step,codebook,$(MAKE) -s check-codebook)
+
 test-bumps:
 	$(call step,bumps,$(MAKE) -s check-bumps)
 
@@ -122,16 +132,22 @@ test-check-floorplan: check-floorplan
 # Sign-off
 # ------------------------------------------------------------------------------
 # Every level from a clean build to its routed layout, the tile first, since
-# the engine's check of its levels needs the tile's run.
+# the engine's check of its levels needs the tile's run. The own checks and
+# the hand-off set follow. SIGNOFF_FLAGS takes --release for a release.
+SIGNOFF_FLAGS ?= --record
+OWN_CHECKS    := check-floorplan check-scan-tile check-scan-engine check-xprop check-random-start check-slvt \
+                 check-flat check-busplan check-clock check-bcast check-noc check-ir check-bumps \
+                 check-codebook check-abstract check-pins check-timing-model
+
 signoff: clean
 	$(MAKE) build/tile/final.def build/tile/final.gds
-	signoff run signoff/tile.toml -j 6 --record | tee build/signoff_tile.log
+	signoff run signoff/tile.toml -j 6 $(SIGNOFF_FLAGS) | tee build/signoff_tile.log
 	$(MAKE) build/engine/final.def build/engine/final.gds views-engine
-	signoff run signoff/engine.toml -j 6 --record | tee build/signoff_engine.log
-	$(MAKE) -k check-floorplan check-scan-tile check-scan-engine check-xprop check-random-start check-slvt check-flat check-busplan \
-	    check-clock check-bcast check-noc check-ir check-bumps
+	signoff run signoff/engine.toml -j 6 $(SIGNOFF_FLAGS) | tee build/signoff_engine.log
+	$(MAKE) -k $(OWN_CHECKS)
+	$(MAKE) handoff
 	grep -h '^SIGNOFF' build/signoff_tile.log build/signoff_engine.log
-	! grep -q '^SIGNOFF \(FAIL\|ERROR\)' build/signoff_tile.log build/signoff_engine.log
+	! grep -q '^SIGNOFF \(FAIL\|ERROR\|OPEN\)' build/signoff_tile.log build/signoff_engine.log
 
 # ------------------------------------------------------------------------------
 # Model
@@ -144,4 +160,4 @@ model:
 # ------------------------------------------------------------------------------
 # build may be a link into a cache, which stays
 clean:
-	rm -rf $(addprefix build/,$(LEVELS) test signoff)
+	rm -rf $(addprefix build/,$(LEVELS) test signoff checks handoff)
