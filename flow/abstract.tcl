@@ -19,9 +19,15 @@ close $source
 set view_sdc $build/abstract_$corner.sdc
 set sink [open $view_sdc w]
 foreach line [split $text \n] {
-    if {![string match *set_driving_cell* $line]} {
-        puts $sink $line
+    if {[string match *set_driving_cell* $line]} {
+        continue
     }
+    # The engine's scan ports keep their arcs, which the chip times in its
+    # shift mode
+    if {[info exists view_correction] && $view_correction && [string match {set_false_path*scan_*} $line]} {
+        continue
+    }
+    puts $sink $line
 }
 close $sink
 
@@ -116,7 +122,13 @@ if {$corner eq "slow"} {
 # ------------------------------------------------------------------------------
 # Timing view
 # ------------------------------------------------------------------------------
-set view $build/${design}_$corner.lib
+# Where the level corrects its views against the layout, the writer's output
+# is only the first step.
+if {[info exists view_correction] && $view_correction} {
+    set view $build/${design}_${corner}_written.lib
+} else {
+    set view $build/${design}_$corner.lib
+}
 write_timing_model -library_name ${design}_$corner -cell_name $design $view
 
 # The bound on the NoC coupling heads the engine's view

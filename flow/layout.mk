@@ -97,18 +97,31 @@ build/%/route.png: build/%/final.def flow/picture.tcl
 # Each corner is written in a session of its own, so that the fast view does
 # not take the slow clock-to-output. The tile's views build the engine.
 define level_views
-build/$(1)/$(2).lef build/$(1)/$(2)_slow.lib &: build/$(1)/6_final.odb build/$(1)/final.spef flow/abstract.tcl
+build/$(1)/$(2).lef build/$(1)/$(2)_slow$(3).lib &: build/$(1)/6_final.odb build/$(1)/final.spef flow/abstract.tcl
 	CORNER=slow $$(call layout_stage,$(1),flow/abstract.tcl,7_abstract_slow)
 
-build/$(1)/$(2)_typical.lib: build/$(1)/6_final.odb build/$(1)/final.spef flow/abstract.tcl
+build/$(1)/$(2)_typical$(3).lib: build/$(1)/6_final.odb build/$(1)/final.spef flow/abstract.tcl
 	CORNER=typical $$(call layout_stage,$(1),flow/abstract.tcl,7_abstract_typical)
 
-build/$(1)/$(2)_fast.lib: build/$(1)/6_final.odb build/$(1)/final.spef flow/abstract.tcl
+build/$(1)/$(2)_fast$(3).lib: build/$(1)/6_final.odb build/$(1)/final.spef flow/abstract.tcl
 	CORNER=fast $$(call layout_stage,$(1),flow/abstract.tcl,7_abstract_fast)
 endef
 
-$(eval $(call level_views,tile,mme_tile))
-$(eval $(call level_views,engine,mme_engine))
+$(eval $(call level_views,tile,mme_tile,))
+$(eval $(call level_views,engine,mme_engine,_written))
+
+# The engine's written views are measured against the layout at each port,
+# and an arc that the writer misses is moved onto the layout's value.
+build/engine/mme_engine_%.lib: build/engine/mme_engine_%_written.lib scripts/check_timing_model.tcl \
+		scripts/correct_view.py
+	@mkdir -p build/engine/view_$*
+	SIDE=layout CORNER=$* OUT=build/engine/view_$* CHECK_BUILD=build NETLIST=build/engine/final.v \
+	    SPEF=build/engine/view_$*.spef VIEW_SDC=build/engine/abstract_$*.sdc \
+	    $(PNR) -exit -no_splash scripts/check_timing_model.tcl > build/engine/view_$*/layout.log 2>&1
+	SIDE=model CORNER=$* OUT=build/engine/view_$* MODEL=$< \
+	    $(PNR) -exit -no_splash scripts/check_timing_model.tcl > build/engine/view_$*/model.log 2>&1
+	python3 scripts/correct_view.py --written $< --folder build/engine/view_$* --sdc build/engine/abstract_$*.sdc \
+	    --corner $* --out $@
 
 ENGINE_VIEWS := build/engine/mme_engine.lef build/engine/mme_engine_slow.lib \
                 build/engine/mme_engine_typical.lib build/engine/mme_engine_fast.lib

@@ -159,6 +159,9 @@ set view_noc_miller {slow 2 typical 1 fast 0}
 # The abstract blocks the engine's routing layers and leaves M8 and M9 to the
 # chip, apart from the supply pins on M9.
 set abstract_obstruction_layers {M1 M2 M3 M4 M5 M6 M7}
+# The engine's timing views are corrected to the layout's port timing where
+# the writer misses it.
+set view_correction 1
 
 # ------------------------------------------------------------------------------
 # Power grid
