@@ -67,7 +67,7 @@ synth-engine: build/engine/synth.v
 # Each step prints PASS or FAIL with its name. A step whose prerequisite
 # failed prints nothing, and .ci/run counts it as failed.
 TEST_STEPS := bench-tile bench-engine mutants-engine coverage-tile coverage-engine place-tile place-engine route-tile route-engine early-tile early-engine \
-              equiv-tile equiv-engine check-floorplan scan-tile scan-engine xprop random-start slvt bumps abstract pins codebook
+              equiv-tile equiv-engine check-floorplan scan-tile scan-engine xprop random-start slvt bumps abstract pins codebook timing-model
 
 test: $(addprefix test-,$(TEST_STEPS))
 
@@ -118,6 +118,9 @@ test-pins: build/engine/mme_engine.lef
 
 test-codebook: build/tile/final.v
 	$(call step,codebook,$(MAKE) -s check-codebook)
+
+test-timing-model: $(ENGINE_VIEWS)
+	$(call step,timing-model,$(MAKE) -s check-timing-model)
 
 test-bumps:
 	$(call step,bumps,$(MAKE) -s check-bumps)
