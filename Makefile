@@ -54,6 +54,7 @@ include flow/layout.mk
 include scripts/checks.mk
 include flow/handoff.mk
 include scripts/views.mk
+include scripts/budgets.mk
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -140,7 +141,7 @@ test-check-floorplan: check-floorplan
 SIGNOFF_FLAGS ?= --record
 OWN_CHECKS    := check-floorplan check-scan-tile check-scan-engine check-xprop check-random-start check-slvt \
                  check-flat check-busplan check-clock check-bcast check-noc check-ir check-bumps \
-                 check-codebook check-abstract check-pins check-timing-model
+                 check-codebook check-abstract check-pins check-timing-model check-budgets
 
 signoff: clean
 	$(MAKE) build/tile/final.def build/tile/final.gds

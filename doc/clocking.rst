@@ -158,3 +158,148 @@ The insertion delay of the engine is not yet measured. It will be published
 in Ettringite-MME integration notes from the first routed run, so that the
 chip can align the clock of the NoC router with it. Flat timing of both
 levels with extracted parasitics judges the result.
+
+6. Tile port budgets
+====================
+
+Every functional tile port is registered inside the tile next to its pin,
+and is driven or captured in the spine by the station of its row, so each
+path through a tile pin runs from a register on one side of the pin to a
+register on the other. The budgets divide the cycle between the two sides
+at the pin. They count from the mean clock arrival at the registers of the
+tile, each register taken midway between its early and late arrival at the
+corner of the check. One set of budgets serves all eight tiles in both
+orientations.
+
+6.1 Budgets
+-----------
+
+The budgets of the tile ports are listed below by port group.
+
+==============  =========  ====  ==========================  ===============  ===============
+Port group      Direction  Bits  Register in the spine       Late, at most    Early, at least
+==============  =========  ====  ==========================  ===============  ===============
+``bcast_``      input      79    S3 broadcast station        450 ps           0 ps
+``load_``       input      139   row load station            450 ps           0 ps
+``rst_n``       input      1     S3 (``tile_rst_n``)         450 ps           0 ps
+``result_``     output     35    row result station          300 ps           none
+==============  =========  ====  ==========================  ===============  ===============
+
+The late budget of an input is the time by which the spine delivers it at
+the pin. The late budget of an output is the time by which the tile brings
+it from its output register to the pin. An input may change at the pin from
+its early budget on, and an output makes no hold demand of the spine. The
+remaining ports have no budget in ``func``, because ``clk`` is the clock,
+``scan_en`` is held by case analysis and ``scan_in`` and ``scan_out`` are
+false paths (section 4).
+
+6.2 Derivation
+--------------
+
+After the setup uncertainty of 22 ps a cycle of 740.7 ps leaves 718.7 ps for
+the clock-to-output of the launching register, the wire and buffers on both
+sides of the pin and the setup of the capturing register. The longer share
+goes to the spine in both directions, because the long wire lies there. A
+row station stands in the centre channel, 97.5 um from the pins of either
+tile of its row (Ettringite-MME floorplan, section 3.3), while inside the
+tile the pin registers stand in the strip along the pins. The split is
+derived below.
+
+=============================================  ==========  ===========
+Item                                           Input (ps)  Output (ps)
+=============================================  ==========  ===========
+Cycle                                          740.7       740.7
+Setup uncertainty                              22          22
+Left for the path                              718.7       718.7
+Budget at the pin, launching side              450         300
+Left for the capturing side and its setup      268.7       418.7
+=============================================  ==========  ===========
+
+The tile is closed against the same numbers. Its constraints place an input
+delay of 450 ps (late) and 0 ps (early) on every input and an output delay
+of 440.7 ps (740.7 - 300) on every output, each counted from the register
+nearest the mean clock arrival of the tile.
+
+The budgets are derived once and hold for both orientations. The west tiles
+(MY) are the layout of the east tiles (R0) mirrored about the vertical axis,
+which keeps every pin at its height on the spine-facing edge and the clock
+pin at the middle of that edge (Ettringite-MME floorplan, section 2.3). Each
+row station is planned in the centre channel, midway between the pins of the
+west and the east tile of its row, and the paths from the pins to the tile
+registers are the same layout in either orientation. Nothing in the split
+therefore depends on the side of the spine. The flat timing below is read
+per orientation to confirm it.
+
+6.3 Flat timing
+---------------
+
+The budgets are measured in flat timing of both levels, with the routed
+netlists of the engine and the tile, their extracted parasitics, the
+engine's ``func`` constraints and the SRAM derates of both levels, setup at
+the slow corner and hold at the fast corner. The figures of this section
+come from ``make check-budgets`` on the layout of adf89da. On the same
+netlists ``make check-bcast`` finds 5 register stages from the bank read
+data to the lane operand registers in all eight tiles, so the flat timing is
+at the fixed broadcast latency.
+
+Each arrival counts from the mean clock arrival at the registers of its own
+tile (5,131 registers a tile, between 430.7 and 437.4 ps at the slow corner
+and between 312.2 and 318.6 ps at the fast corner). The timer keeps no
+arrival at a hierarchical pin, so the check reads a late arrival at the
+cells that receive the pin's signal and an early arrival at the cell that
+drives it. Either reading bounds the pin from the safe side, and the report
+gives the other side of the pin too. The scatter reads ``result_valid`` of
+tile 0 only, so that pin of the other seven tiles has no receiver and is
+left out. The check fails on a tile port that is in no group of section
+6.1, on a pin that lacks an arrival on either side and on a group that
+misses its budget in any tile.
+
+The worst arrival of each port group is listed below, over all eight tiles
+and for each orientation (MY for ``u_tile_0``, 2, 4 and 6, R0 for
+``u_tile_1``, 3, 5 and 7). The margin is that of the worst tile.
+
+==============  ========  ==========  =========  =========  =========  ==========
+Port group      Check     Budget      All (ps)   MY (ps)    R0 (ps)    Margin
+==============  ========  ==========  =========  =========  =========  ==========
+``bcast_``      SS late   450 ps      411.6      411.6      408.5      38.4 ps
+``load_``       SS late   450 ps      474.4      465.8      474.4      -24.4 ps
+``rst_n``       SS late   450 ps      296.8      280.6      296.8      153.2 ps
+``result_``     SS late   300 ps      185.8      185.8      180.5      114.2 ps
+``bcast_``      FF early  0 ps        46.4       52.2       46.4       46.4 ps
+``load_``       FF early  0 ps        46.6       54.7       46.6       46.6 ps
+``rst_n``       FF early  0 ps        56.2       56.2       71.1       56.2 ps
+==============  ========  ==========  =========  =========  =========  ==========
+
+Every group meets its budget in both orientations except the ``load_``
+inputs of row 2, which arrive 15.8 ps late at ``u_tile_4`` and 24.4 ps late
+at ``u_tile_5``. The check therefore reports FAIL tile budgets on this
+layout. The spine's cells that drive the worst of those pins already switch
+464.9 and 465.6 ps after the mean, so the miss lies in the spine and not in
+the way the pin is bounded. The flat timing of the same layout still meets
+setup (``make check-flat-func``, worst +10.0 ps at the slow corner), since
+the tile side of these paths takes less than the 268.7 ps left to it. The
+miss stays open until the row 2 load data reaches the pins sooner or the
+budget changes.
+
+The late input arrivals are listed below by row. On the ``bcast_`` and
+``load_`` inputs the two tiles of a row differ by at most 20.5 ps, while the
+rows differ by up to 137.7 ps, so the row and not the orientation sets the
+margin. Rows 1 and 2, beside the bank block, have the least margin on both
+groups, and their load stations are not held to the row line
+(Ettringite-MME floorplan, section 3.3). ``rst_n`` is one wire a tile, and
+its two tiles of row 3 differ by 75.6 ps, with 153.2 ps of margin left at
+the worst.
+
+===  ===============  ====================  ====================  =================
+Row  Tiles            ``bcast_`` (ps)       ``load_`` (ps)        ``rst_n`` (ps)
+===  ===============  ====================  ====================  =================
+0    0 (MY), 1 (R0)   382.0, 376.4          356.1, 376.6          275.8, 279.5
+1    2 (MY), 3 (R0)   402.7, 395.5          419.1, 425.5          276.9, 275.8
+2    4 (MY), 5 (R0)   411.6, 408.5          465.8, 474.4          280.6, 279.6
+3    6 (MY), 7 (R0)   342.2, 354.9          336.7, 340.7          221.2, 296.8
+===  ===============  ====================  ====================  =================
+
+Against the estimates of Ettringite-MME specification, section 7.2, which
+left 168 ps at the input pins and 142 ps at the output pins, the layout
+leaves 38.4 ps on the broadcast inputs and 114.2 ps on the outputs, and
+misses on the row 2 loads.
