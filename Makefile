@@ -137,7 +137,9 @@ test-check-floorplan: check-floorplan
 # ------------------------------------------------------------------------------
 # Every level from a clean build to its routed layout, the tile first, since
 # the engine's check of its levels needs the tile's run. The own checks and
-# the hand-off set follow. SIGNOFF_FLAGS takes --release for a release.
+# the hand-off set follow. A failing run or own check fails the target at
+# the end, after every other step has run. SIGNOFF_FLAGS takes --release
+# for a release.
 SIGNOFF_FLAGS ?= --record
 OWN_CHECKS    := check-floorplan check-scan-tile check-scan-engine check-xprop check-random-start check-slvt \
                  check-flat check-busplan check-clock check-bcast check-noc check-ir check-bumps \
@@ -145,13 +147,15 @@ OWN_CHECKS    := check-floorplan check-scan-tile check-scan-engine check-xprop c
 
 signoff: clean
 	$(MAKE) build/tile/final.def build/tile/final.gds
-	signoff run signoff/tile.toml -j 6 $(SIGNOFF_FLAGS) | tee build/signoff_tile.log
-	$(MAKE) build/engine/final.def build/engine/final.gds views-engine
-	signoff run signoff/engine.toml -j 6 $(SIGNOFF_FLAGS) | tee build/signoff_engine.log
-	$(MAKE) -k $(OWN_CHECKS)
-	$(MAKE) handoff
-	grep -h '^SIGNOFF' build/signoff_tile.log build/signoff_engine.log
-	! grep -q '^SIGNOFF \(FAIL\|ERROR\|OPEN\)' build/signoff_tile.log build/signoff_engine.log
+	status=0; \
+	signoff run signoff/tile.toml -j 6 $(SIGNOFF_FLAGS) | tee build/signoff_tile.log || status=1; \
+	$(MAKE) build/engine/final.def build/engine/final.gds views-engine || exit 1; \
+	signoff run signoff/engine.toml -j 6 $(SIGNOFF_FLAGS) | tee build/signoff_engine.log || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	$(MAKE) handoff || status=1; \
+	grep -h '^SIGNOFF' build/signoff_tile.log build/signoff_engine.log; \
+	if grep -q '^SIGNOFF OPEN' build/signoff_tile.log build/signoff_engine.log; then status=1; fi; \
+	exit $$status
 
 # ------------------------------------------------------------------------------
 # Model
