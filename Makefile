@@ -138,8 +138,9 @@ test-check-floorplan: check-floorplan
 # Every level from a clean build to its routed layout, the tile first, since
 # the engine's check of its levels needs the tile's run. The own checks and
 # the hand-off set follow. A failing run or own check fails the target at
-# the end, after every other step has run. SIGNOFF_FLAGS takes --release
-# for a release.
+# the end, after every other step has run. A release run takes
+# SIGNOFF_FLAGS=--release, which compares the figures with runs/signoff.csv,
+# so a recorded run of the same layout must be committed first.
 SIGNOFF_FLAGS ?= --record
 OWN_CHECKS    := check-floorplan check-scan-tile check-scan-engine check-xprop check-random-start check-slvt \
                  check-flat check-busplan check-clock check-bcast check-noc check-ir check-bumps \
