@@ -31,7 +31,7 @@ File                                       Content
                                            NoC tracks of M7 open
 ``lef/mme_tile.lef``                       LEF abstract of the tile
 ``lib/mme_engine_CORNER.lib``              timing model of the engine, with its NoC coupling bound
-                                           stated at its head (section 10.1)
+                                           and its corrected arcs stated at its head (section 10)
 ``lib/mme_tile_CORNER.lib``                timing model of the tile
 ``netlist/mme_engine.v``                   gate-level netlist of the engine
 ``netlist/mme_tile.v``                     gate-level netlist of the tile
@@ -45,7 +45,7 @@ File                                       Content
 =========================================  ==============================================================
 
 Every timing figure of these views that involves an SRAM is an estimate,
-because the SRAM views are typical only (section 10.2).
+because the SRAM views are typical only (section 10.3).
 
 2. Pins
 =======
@@ -284,7 +284,22 @@ with edges faster than those of the engine's wires beside them, must be
 timed together with the engine. No crosstalk-aware timer has checked the
 bounds themselves.
 
-10.2 SRAM views
+10.2 Accuracy of the timing views
+---------------------------------
+
+Each timing view is checked arc by arc against the engine's own timing on
+its extracted layout, at zero input slew and a load of 5 fF, within 2 ps
+or 1% of the arc (``make check-timing-model``). The view writer misses the
+layout on a few ports, and the flow moves those tables onto the layout's
+values and lists them at the head of the view. At the slow corner they are
+the clock-to-output of ``weight_ready`` (moved by -237.7 ps late and
++16.9 ps early), the setup of ``act_valid`` (-4.0 ps) and of
+``result_ready`` (-2.8 ps). After the correction all 4,024 arcs of each
+corner agree within 1.96 ps (record "Hand-off views and their checks",
+layout of adf89da). The ``scan_out`` ports keep their clock-to-output arcs
+in every view, for the chip's ``shift`` mode.
+
+10.3 SRAM views
 ---------------
 
 The views of the 100 SRAMs are typical only. The engine's timing derates
