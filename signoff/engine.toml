@@ -108,13 +108,6 @@ scheme = "qualified"
 from   = ["u_control.u_core.snapshot_count*"]
 reason = "the batch count is held while the acknowledge is up and is read in apb_clk only once the synchronized acknowledge arrives"
 
-[[crossing]]
-scheme = "other"
-from   = ["scan_in"]
-to     = ["u_tile_*.scan_in"]
-modes  = ["func"]
-reason = "the tile chains' inputs pass straight to the hardened tiles, whose timing views do not show that scan_en, held low in func, keeps them off the flops"
-
 # ------------------------------------------------------------------------------
 # Unused bits
 # ------------------------------------------------------------------------------
