@@ -123,4 +123,48 @@ Check                Result      Figure
 The tile port budget miss is listed in ``signoff/pending`` and described in
 Ettringite-MME clocks, resets and test, section 6.3. The flat paths through
 those pins meet setup, so the miss lies in the budget split and the row 2
-load station, not in the function.
+load station, not in the function. The station registers of the routed
+engine stand as listed below (mean of each station's flops).
+
+=================  =====  ================  =====================================
+Station            Flops  Mean (x, y) um    Row line or trunk line
+=================  =====  ================  =====================================
+row 0 load         267    204.0, 597.8      row 0 at y = 598, held in its box
+row 1 load         267    204.3, 527.3      row 1 at y = 426, placed freely
+row 2 load         267    203.7, 161.4      row 2 at y = 254, placed freely
+row 3 load         267    203.8, 84.4       row 3 at y = 82, held in its box
+trunk 0 load       269    204.5, 530.6      gap 0-1 at y = 512
+trunk 1 load       269    203.4, 157.9      gap 2-3 at y = 168
+=================  =====  ================  =====================================
+
+Placement pulled the free row 1 and row 2 load stations onto their trunk
+stations, 93 to 101 um off their row lines, and the row 2 station even
+below the south edge of its tiles (*y* = 173 to 335 um). Their wires to the
+tile pins are then the longest of any row, which is what the budget check
+sees. Holding those stations on their row lines inside the bank block is
+what trials 1 to 4 of the port band record tried, together with the result
+stations and the write registers, and the centre channel's repeaters then
+piled up at the box edges.
+
+A trial held the row 1 and row 2 load stations alone on their row lines,
+in the centre channel's boxes with the broadcast stations (17.84 by
+23.76 um each), from the synthesis netlist of f948d2b. It routed with no
+violation and its ECO closed in three rounds (+1.8 ps SS setup at Miller 2,
++11.2 ps FF hold at Miller 0), but the budgets got worse, so it was not
+kept.
+
+===================  ==========  ==========
+Group, SS late       Layout      Trial
+===================  ==========  ==========
+``load_``            474.4 ps    474.8 ps
+``bcast_``           411.6 ps    465.6 ps
+``rst_n``            296.8 ps    375.9 ps
+``result_``          185.8 ps    183.9 ps
+===================  ==========  ==========
+
+A station on the row line still stands about 100 um from the pins of each
+tile of its row, across the centre channel and the bank columns, and its
+139 load wires then share the channel with the broadcast station's, which
+moved the broadcast arrivals past the budget too. The spine's load paths
+are long by their layout, not only by where placement put the station, so
+the next step is the budget split itself or the drive of those wires.
