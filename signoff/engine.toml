@@ -35,6 +35,14 @@ modes     = ["shift"]
 input_ns  = [0.0, 0.3]
 output_ns = [0.0, 0.3]
 
+# The scan ports keep the shift mode's budgets in func, where the chains
+# are false paths.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+
 [[timing.port]]
 name    = ["clk", "apb_clk", "rst_n", "apb_rst_n", "scan_*"]
 driver  = "BUFx4_ASAP7_75t_R"
