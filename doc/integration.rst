@@ -8,10 +8,11 @@ edge, where the NoC router abuts, and its supply pins are M9 straps over the
 whole outline. The chip carries 48 engines. These notes give what the chip
 team needs to place, connect, power, time and test one of them.
 
-The figures come from the routed layout of run route-7 (commit cc6d199)
-unless another run is named. A clean rebuild of the same layout at commit
-adf89da gives the pin table, the track grid, the insertion delays and the
-scan chains, and the whole sign-off of that layout runs on it.
+The figures come from the routed layout of run route-7 (flow of e32c8b8)
+unless another run is named. The make signoff runs of adf89da and f948d2b
+rebuilt that layout byte for byte, and give the pin table, the track grid,
+the insertion delays and the scan chains (records "make signoff runs" and
+"Hand-off views and their checks").
 
 1. Hand-off set
 ===============
@@ -311,13 +312,19 @@ SRAM to the broadcast head, and the codebook reads in every tile.
 11. Open
 ========
 
-* The whole sign-off of the route-7 layout runs on its rebuild at adf89da
-  and has not ended. The power and IR figures of section 4 are those of
-  signoff-6, on the layout that b5119e3 builds.
+* The engine is not signed off. Its whole sign-off on this layout failed
+  only its crossings and sdc checks, on the functional constraints of the
+  tile chain inputs, and both are mended in the configuration since. No
+  whole run of the mended configuration has been made, so the engine's IR
+  drop and power figures in section 4 are still those of signoff-6.
+* The tile port budgets are missed by the ``load_`` inputs of row 2, at
+  474.4 ps against 450 ps (Ettringite-MME clocks, resets and test, section
+  6.3). This is inside the engine and changes nothing at its ports.
+* No release has been made. The hand-off set of section 1 has been built
+  and checked from this layout (record "Hand-off views and their checks").
 * The NoC coupling bounds are pessimistic and were not checked by a
   crosstalk-aware timer. The tiles' own M6 wires under the NoC are not
   modelled, since the tile parasitics come from the tile alone, and the
   ``shift`` mode was not timed with the NoC wires.
-* The scan chains of the route-7 netlist have not yet been shifted end to
-  end in simulation.
-* No hand-off set of the route-7 layout has been built yet.
+* The sign-off extraction has one set of rules for ASAP7, so the SPEF of
+  the three corners are the same file at each level.

@@ -463,7 +463,7 @@ station registers the same arrival as the tile registers.
 ---------------
 
 The requirements name four risks of the architecture. The routed engine of
-run route-7 (commit cc6d199) answers each of them with the figures in the
+run route-7 (flow of e32c8b8) answers each of them with the figures in the
 table below. Slacks are setup slacks at the slow corner with the derates
 and uncertainty of section 7.1.
 

@@ -33,8 +33,12 @@ signoff-5   110b564  engine  SIGNOFF PASS    +13.7   0         +9.0    -        
 route-6     b5119e3  engine  final GDS       +4.6    0         +3.2    0         0      278,611   noc_coupling.rst
 noc-2       b5119e3  engine  flat, NoC       +4.6    0         -3.3    -         -      278,611   noc_coupling.rst
 signoff-6   536884e  engine  SIGNOFF PASS    +8.5    0         +11.7   -         0      278,611   signoff_first.rst
-route-7     (*)      engine  final GDS       +4.7    0         +10.2   0         0      278,611   port_band.rst
-noc-3       (*)      engine  flat, NoC       +4.7    0         +9.3    -         -      278,611   port_band.rst
+route-7     e32c8b8  engine  final GDS       +4.7    0         +10.2   0         0      278,611   port_band.rst
+noc-3       e32c8b8  engine  flat, NoC       +4.7    0         +9.3    -         -      278,611   port_band.rst
+signoff-7   adf89da  tile    SIGNOFF PASS    +24.9   0         +9.2    -         0      17,190    make_signoff.rst
+signoff-7   adf89da  engine  sign-off FAIL   +14.3   0         +9.8    -         0      278,611   make_signoff.rst
+signoff-8   f948d2b  tile    SIGNOFF PASS    +24.9   0         +9.2    -         0      17,190    make_signoff.rst
+trial-1     f948d2b  engine  final GDS       +1.8    0         +11.2   0         0      278,611   views.rst
 ==========  =======  ======  ==============  ======  ========  ======  ========  =====  ========  ===================
 
 The WNS of noc-1 and route-4 is that of flat timing with the NoC wires
@@ -48,7 +52,11 @@ the slow corner and 0 at the fast; those of noc-2 are the NoC check's
 Miller 2 setup and Miller 0 hold. The layout of route-6 was built from the
 routed database of 30e52f6 with the flow of b5119e3, and CI's rebuild of
 b5119e3 from a clean clone gave the same DEF. signoff-6 ran on that layout
-with the sign-off files of 536884e. Rows marked (*) ran on the commit
-that adds the port band and the station boxes, the one that adds this
-row. Their WNS and hold are those of the ECO and of the NoC check, as for
-route-6 and noc-2.
+with the sign-off files of 536884e. Rows route-7 and noc-3 ran on the
+flow of e32c8b8, which adds the port band and the station boxes. Their WNS
+and hold are those of the ECO and of the NoC check, as for route-6 and
+noc-2. signoff-7 and signoff-8 are the ``make signoff`` runs from clean
+clones; both rebuilt the layout of route-7 byte for byte, and the engine
+run of signoff-7 failed its crossings and sdc checks and was stopped
+before its last steps. trial-1 held the row 1 and row 2 load stations on
+their row lines; its WNS and hold are those of its ECO.

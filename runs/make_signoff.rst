@@ -1,0 +1,133 @@
+=================
+make signoff runs
+=================
+
+``make signoff`` rebuilds both levels from a clean checkout, runs the whole
+sign-off on the tile and then the engine, and then the project's own
+checks. It ran twice from clean clones, on adf89da and on f948d2b. Both
+built the tile and engine DEF of run route-7 byte for byte (tile
+6d81119e..., engine b8029c79...), so every figure below belongs to that
+one layout.
+
+1. Sign-off runs
+================
+
+The run of adf89da ended as listed below. The tile passed. The engine
+failed two checks, and the run was stopped after them, before its ir,
+routing, macros, levels, goals and record steps::
+
+    SIGNOFF PASS tile: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+    FAIL  crossings    7 of 8 items passed, 1808 s
+        fail other/scan_in: scan_in, u_tile_*.scan_in: matches no crossing that an earlier entry has not taken
+    FAIL  sdc          20 of 21 items passed, 8262 s
+        fail input_delay/func: scan_in[0], scan_in[10], scan_in[11] and 29 more: no [[timing.port]] gives
+        input_ns (the SDC has [0, 0.3] ns against the mean clock arrival at SS)
+
+Every other engine check that ran passed: size, structure, design, equiv,
+bench, rtl, coverage, gatesim, placement, mutants, lvs, grid, electrical,
+parasitics, slack, corners, drc, power, exceptions, clocks and
+constrained.
+
+The engine's run was stopped before it wrote its report, so its figures
+below are read from the run's own timing reports (``timing/MODE/CORNER``)
+and its mutant table (``mutants/mutants.csv``).
+
+======================================  ===========================
+Figure                                  Engine, adf89da
+======================================  ===========================
+Setup slack, func, SS                   +14.3 ps
+Hold slack, func, FF                    +9.8 ps
+Setup slack, shift, SS                  +109.2 ps
+Hold slack, shift, FF                   +9.8 ps
+Mutants, all / control                  27 of 30 / 15 of 20 caught
+======================================  ===========================
+
+Both failures came from one earlier change. Since cf161fd the tile's own
+constraints false-path its scan ports in ``func``, as the engine's do, so
+the tile's timing views no longer carry arcs on ``scan_in``. The crossing
+entry that excused the engine's 32 tile chain inputs in ``func`` then
+matched nothing, and no port limit covered the input delays that the
+engine's constraints still give those ports.
+
+* f948d2b removes the crossing entry. The crossings check alone then passed
+  on the same layout (7 of 7 items, 289 s).
+* 08f2f36 gives the scan ports the shift mode's 0 to 0.3 ns budgets in
+  ``func`` too.
+
+The run of f948d2b carries the first fix only, so its engine run fails the
+sdc check as above. Its tile run passed again with the same figures, and
+wrote them to ``runs/signoff.csv``::
+
+    SIGNOFF PASS tile: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    figures: bench_lane_occupancy_permille=997 bench_macs_per_cycle=255 bench_cycles=36115 synth_cells=36163
+        die_area_um2=17190 core_area_um2=16615 cell_area_um2=5392.1 wire_length_um=2.3778e+05 power_mw=84.692
+        period_ns=0.7407 setup_slack_ns=0.024905 hold_slack_ns=0.00916 timed_endpoints=21770 exceptions=4
+        excepted_endpoints=8
+
+The tile figures of that run are listed below (``report.json``).
+
+======================================  ===========================
+Figure                                  Tile, f948d2b
+======================================  ===========================
+Setup slack, func, SS                   +24.9 ps
+Hold slack, func and shift, FF          +9.2 ps
+Setup slack, shift, SS                  +4,206 ps
+Port register skew                      9.0 ps (at most 37.0 ps)
+Clock slew (TT)                         31.5 ps (at most 60 ps)
+Static IR drop, worst rail              0.63% (at most 1%)
+Power, workload at TT                   84.7 mW
+Coverage, lines / branches              97.7% / 95.4%
+Mutants, all / control                  26 of 30 / 14 of 20
+Utilization after placement             67.1%
+Routing, DRC, LVS                       0 violations, 0 DRC markers
+                                        judged, traced clean
+======================================  ===========================
+
+2. Own checks
+=============
+
+The own checks of ``make signoff`` ran on the same layout, built in the
+working tree with the flow of 08f2f36. Their result lines are listed below.
+
+===========================  ======  ===================================================================
+Check                        Result  Figure
+===========================  ======  ===================================================================
+``check-floorplan``          PASS    both levels, no item failed
+``check-scan-tile``          PASS    4 chains of 1,280 or 1,281 flops, 128 of 128 bits each
+``check-scan-engine``        PASS    37 chains
+``check-xprop``              PASS    no control output unknown after reset (29 RTL files)
+``check-random-start``       PASS    4 cases x 8 seeds, resets of 80 ns
+``check-slvt``               PASS    22.15% of 375,938 cells, engine with its tiles (spine 23.34%)
+``check-flat``               PASS    func SS setup +10.0 ps, FF hold +9.3 ps; shift SS setup +89.7 ps,
+                                     FF hold +9.3 ps; SRAM derates of both levels, 4 of 4 masters
+``check-busplan``            PASS    every segment meets timing, least B1 +154.8 ps
+``check-clock``              PASS    port registers from the mean at SS: tile 7.6 ps, engine 6.4 ps,
+                                     flat 6.6 ps (at most 30 ps)
+``check-bcast``              PASS    5 stages in all 8 tiles
+``check-noc``                PASS    SS setup +10.0 ps grounded, +4.7 ps at Miller 2; FF hold +9.3 ps
+                                     at Miller 0
+``check-ir``                 PASS    worst tile landing 0.57% VDD, 1.69% VSS (at most 2%), with the
+                                     instance powers of the adf89da run
+``check-bumps``              PASS    295 lines of feed points equal their generator's
+``check-codebook``           PASS    +336.8 ps behind a codebook read, +336.7 ps behind a code buffer
+``check-abstract``           PASS    1,078 pins, 2,135 reserved M7 tracks open, obstructions M1 to M7
+``check-pins``               PASS    pin table equal to the abstract
+``check-timing-model``       PASS    4,024 arcs at each corner, largest difference 1.96 ps
+``check-budgets``            FAIL    ``load_`` inputs of row 2 at 474.4 ps against 450 ps
+===========================  ======  ===================================================================
+
+The miss of ``check-budgets`` is listed in ``signoff/pending``. Neither
+clean run reached its own checks with a full set: the adf89da run stopped
+at the engine's failure, as its recipe then did, and the f948d2b run was
+still in its engine run when this record was written. The hand-off set was
+built from the same layout (record "Hand-off views and their checks").
+
+3. Not run
+==========
+
+No whole engine run has been made at 08f2f36. The engine's IR drop,
+power and coverage figures of this layout were not written, so those of
+run signoff-6 on the layout of b5119e3 stand in the run table, and the
+engine row of ``runs/signoff.csv`` is that run's. No release run has been
+made.
