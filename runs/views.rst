@@ -166,5 +166,26 @@ A station on the row line still stands about 100 um from the pins of each
 tile of its row, across the centre channel and the bank columns, and its
 139 load wires then share the channel with the broadcast station's, which
 moved the broadcast arrivals past the budget too. The spine's load paths
-are long by their layout, not only by where placement put the station, so
-the next step is the budget split itself or the drive of those wires.
+are long by their layout, not only by where placement put the station.
+
+The worst path of the routed engine shows where the time goes (engine
+timing at the slow corner, the tile as its view)::
+
+    462.9 ^ g_load_row[2].u_station.out_data[237]$_DFF_P_/CLK   behind u_word_gate.u_icg and two buffers
+    557.1 v g_load_row[2].u_station.out_data[237]$_DFF_P_/QN
+    604.5 v load_slew27890/Y (BUFx2_ASAP7_75t_R)
+    637.0 ^ _32522_/Y (INVx2_ASAP7_75t_SL)
+    702.9 ^ load_slew40539/Y (BUFx2_ASAP7_75t_R)
+    755.0 ^ rebuffer12739/Y (BUFx2_ASAP7_75t_R)
+    818.6 ^ load_slew31079/Y (BUFx2_ASAP7_75t_R)
+    902.2 ^ load_slew19125/Y (BUFx4_ASAP7_75t_R)
+    910.1 ^ u_tile_5/load_data[109] (mme_tile)
+     78.5   slack (MET)
+
+The station's clock runs through its word gate and reaches it 29 ps after
+the mean arrival at the engine registers (433.9 ps), and the data then
+takes 447 ps through weak repeaters with slews of 60 to 76 ps. Repair had
+no reason to do better, since the path meets setup by 78.5 ps against the
+tile's own arcs. The next attempts are a word gate fed higher in the clock
+tree, and a repair stage that holds the station-to-pin paths to the
+budget.
