@@ -81,8 +81,11 @@ define step
 	else tail -25 build/test/$(1).log; echo "FAIL $(1)"; exit 1; fi
 endef
 
+# A comma would split the arguments of call
+comma := ,
+
 test-bench-%:
-	$(call step,bench-$*,signoff run signoff/$*.toml --only lock,design,bench)
+	$(call step,bench-$*,signoff run signoff/$*.toml --only lock$(comma)design$(comma)bench)
 
 test-coverage-%:
 	$(call step,coverage-$*,signoff run signoff/$*.toml --only coverage --out build/signoff_coverage_$*)
