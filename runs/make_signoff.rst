@@ -53,10 +53,13 @@ engine's constraints still give those ports.
 * f948d2b removes the crossing entry. The crossings check alone then passed
   on the same layout (7 of 7 items, 289 s).
 * 08f2f36 gives the scan ports the shift mode's 0 to 0.3 ns budgets in
-  ``func`` too.
+  ``func`` too. The sdc check alone then passed on the same layout::
 
-The run of f948d2b carries the first fix only. Its tile run passed again
-with the same figures, and wrote them to ``runs/signoff.csv``::
+      PASS  sdc          21 of 21 items passed, 4557 s
+
+The run of f948d2b carries the first fix only, and its engine run passed
+the crossings check (7 of 7 items). Its tile run passed again with the
+same figures, and wrote them to ``runs/signoff.csv``::
 
     SIGNOFF PASS tile: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
     figures: bench_lane_occupancy_permille=997 bench_macs_per_cycle=255 bench_cycles=36115 synth_cells=36163
