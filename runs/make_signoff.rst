@@ -57,8 +57,13 @@ engine's constraints still give those ports.
 
       PASS  sdc          21 of 21 items passed, 4557 s
 
-The run of f948d2b carries the first fix only, and its engine run passed
-the crossings check (7 of 7 items). Its tile run passed again with the
+The run of f948d2b carries the first fix only. Its engine run had passed
+19 checks when the session ended it, the crossings check among them (7 of
+7 items): size, structure, design, equiv, rtl, bench, coverage, gatesim,
+mutants, power, crossings, grid, electrical, parasitics, slack, corners,
+lvs, placement and drc. Its ir, routing, macros, clocks, constrained,
+exceptions, sdc, levels, goals and record steps had not ended, so it wrote
+no engine figures and reached no own check. Its tile run passed again with the
 same figures, and wrote them to ``runs/signoff.csv``::
 
     SIGNOFF PASS tile: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
@@ -120,9 +125,9 @@ Check                        Result  Figure
 ===========================  ======  ===================================================================
 
 The miss of ``check-budgets`` is listed in ``signoff/pending``. Neither
-clean run reached its own checks with a full set: the adf89da run stopped
-at the engine's failure, as its recipe then did, and the f948d2b run was
-still in its engine run when this record was written. The hand-off set was
+clean run reached its own checks: the adf89da run stopped at the engine's
+failure, as its recipe then did, and the f948d2b run was ended in its
+engine run. The hand-off set was
 built from the same layout (record "Hand-off views and their checks").
 
 3. Not run
