@@ -38,6 +38,9 @@ if {[info exists ::env(ECO_HOOK)]} {
 }
 
 source flow/noc_wires.tcl
+if {[info exists tile_input_budget]} {
+    source flow/eco_budgets.tcl
+}
 
 # Extracts the routed design and reads the result for every corner, each on
 # its own, since one read shared by the corners left fast hold a few ps off.
@@ -76,6 +79,10 @@ proc extract_and_report {round} {
     # here, they choose it on the extracted wires, as the flat timing does.
     if {[info exists eco_sdc_each_round] && $eco_sdc_each_round} {
         read_constraints
+    }
+    # Tile input budgets as path delay limits, set on these parasitics
+    if {[info exists ::tile_input_budget]} {
+        apply_tile_budgets
     }
     set failures 0
     foreach corner $corners {

@@ -74,7 +74,7 @@ build/%/5_1_grt.odb: build/%/4_cts.odb flow/route.tcl
 build/%/5_2_route.odb: build/%/5_1_grt.odb flow/route.tcl
 	STEP=detailed $(call layout_stage,$*,flow/route.tcl,5_2_route)
 
-build/%/5_3_eco.odb: build/%/5_2_route.odb flow/eco.tcl flow/noc_wires.tcl $(ECO_HOOK)
+build/%/5_3_eco.odb: build/%/5_2_route.odb flow/eco.tcl flow/eco_budgets.tcl flow/noc_wires.tcl $(ECO_HOOK)
 	$(call layout_stage,$*,flow/eco.tcl,5_3_eco)
 
 # ------------------------------------------------------------------------------

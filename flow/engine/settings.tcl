@@ -279,7 +279,9 @@ set antenna_margin  10
 # ECO
 # ------------------------------------------------------------------------------
 set rcx_rules       $platform/rcx_patterns.rules
-set eco_rounds      3
+# Up to five rounds: with the tile input budgets held as well (below), the
+# third round's repairs left one path of 1 ps for a fourth.
+set eco_rounds      5
 set eco_setup_margin 5
 set eco_hold_floor  5
 # Detailed routes with a new seed where an ECO round's route leaves violations
@@ -289,6 +291,20 @@ set eco_route_retries 2
 # chosen on estimates, and the ECO read the act_data port paths' FF hold
 # 10 ps better than the flat timing).
 set eco_sdc_each_round 1
+# The tile's input budget (Ettringite-MME clocking, section 6, the same
+# 450 ps that the budget check judges) is held as a path delay limit on each
+# tile input, so that the rounds repair a spine path that meets the tile's
+# setup arc but reaches the pin after the budget. The tile's own repair log
+# gives its mean insertion from the clock pin, 145.3 ps at the slow corner;
+# that counts the driving cell of the tile's clock port, and flat timing
+# reads 129.4 ps from the pin (u_tile_5). The margin takes those 16 ps and
+# 9 ps for the tile's own wire from a pin to its first cell (the budget
+# check's judged against pin arrivals). With 10 ps the check's worst margin
+# was 0.3 ps.
+set tile_input_budget   450
+set tile_budget_margin  25
+set tile_budget_groups  {bcast_* load_* rst_n}
+set tile_register_clock build/tile/5_3_eco.log
 
 # ------------------------------------------------------------------------------
 # Finish
