@@ -237,7 +237,7 @@ The budgets are measured in flat timing of both levels, with the routed
 netlists of the engine and the tile, their extracted parasitics, the
 engine's ``func`` constraints and the SRAM derates of both levels, setup at
 the slow corner and hold at the fast corner. The figures of this section
-come from ``make check-budgets`` on the layout of adf89da. On the same
+come from ``make check-budgets`` on the layout of 999cc1d. On the same
 netlists ``make check-bcast`` finds 5 register stages from the bank read
 data to the lane operand registers in all eight tiles, so the flat timing is
 at the fixed broadcast latency.
@@ -261,8 +261,8 @@ and for each orientation (MY for ``u_tile_0``, 2, 4 and 6, R0 for
 ==============  ========  ==========  =========  =========  =========  ==========
 Port group      Check     Budget      All (ps)   MY (ps)    R0 (ps)    Margin
 ==============  ========  ==========  =========  =========  =========  ==========
-``bcast_``      SS late   450 ps      411.6      411.6      408.5      38.4 ps
-``load_``       SS late   450 ps      474.4      465.8      474.4      -24.4 ps
+``bcast_``      SS late   450 ps      411.7      411.7      409.4      38.3 ps
+``load_``       SS late   450 ps      436.0      433.5      436.0      14.0 ps
 ``rst_n``       SS late   450 ps      296.8      280.6      296.8      153.2 ps
 ``result_``     SS late   300 ps      185.8      185.8      180.5      114.2 ps
 ``bcast_``      FF early  0 ps        46.4       52.2       46.4       46.4 ps
@@ -270,20 +270,24 @@ Port group      Check     Budget      All (ps)   MY (ps)    R0 (ps)    Margin
 ``rst_n``       FF early  0 ps        56.2       56.2       71.1       56.2 ps
 ==============  ========  ==========  =========  =========  =========  ==========
 
-Every group meets its budget in both orientations except the ``load_``
-inputs of row 2, which arrive 15.8 ps late at ``u_tile_4`` and 24.4 ps late
-at ``u_tile_5``. The check therefore reports FAIL tile budgets on this
-layout. The spine's cells that drive the worst of those pins already switch
-464.9 and 465.6 ps after the mean, so the miss lies in the spine and not in
-the way the pin is bounded. The flat timing of the same layout still meets
-setup (``make check-flat-func``, worst +10.0 ps at the slow corner), since
-the tile side of these paths takes less than the 268.7 ps left to it. The
-miss stays open until the row 2 load data reaches the pins sooner or the
-budget changes.
+Every group meets its budget in both orientations. The engine's own timing
+sees the tile through its setup arcs, which leave the spine tens of ps more
+than the budget, so a spine path could meet flat setup and still reach its
+tile pin late. On the layout of adf89da the ``load_`` inputs of row 2 did so,
+arriving at 474.4 ps (``u_tile_5``) while flat setup met (+10.0 ps). The
+engine's routed repair rounds therefore hold the budget as a path delay limit
+on every tile input, from the launching register's clock pin, with the
+budget, the tile's mean insertion and the launch clock's arrival taken in.
+The limit keeps 25 ps in hand, 16 ps because the tile's own run counts the
+driving cell of its clock port in its mean insertion (145.3 ps against
+129.4 ps read from the pin in flat timing) and 9 ps for the tile's own wire
+from a pin to its first cell. With 10 ps in hand the check's worst margin
+was 0.3 ps. The flat timing of the same layout meets setup by +9.9 ps and
+hold by +9.3 ps (``make check-flat-func``).
 
 The late input arrivals are listed below by row. On the ``bcast_`` and
-``load_`` inputs the two tiles of a row differ by at most 20.5 ps, while the
-rows differ by up to 137.7 ps, so the row and not the orientation sets the
+``load_`` inputs the two tiles of a row differ by at most 24.4 ps, while the
+rows differ by up to 99.3 ps, so the row and not the orientation sets the
 margin. Rows 1 and 2, beside the bank block, have the least margin on both
 groups, and their load stations are not held to the row line
 (Ettringite-MME floorplan, section 3.3). ``rst_n`` is one wire a tile, and
@@ -293,13 +297,13 @@ the worst.
 ===  ===============  ====================  ====================  =================
 Row  Tiles            ``bcast_`` (ps)       ``load_`` (ps)        ``rst_n`` (ps)
 ===  ===============  ====================  ====================  =================
-0    0 (MY), 1 (R0)   382.0, 376.4          356.1, 376.6          275.8, 279.5
-1    2 (MY), 3 (R0)   402.7, 395.5          419.1, 425.5          276.9, 275.8
-2    4 (MY), 5 (R0)   411.6, 408.5          465.8, 474.4          280.6, 279.6
+0    0 (MY), 1 (R0)   382.0, 376.4          356.1, 380.5          275.8, 279.5
+1    2 (MY), 3 (R0)   402.5, 395.4          419.2, 425.4          276.8, 275.7
+2    4 (MY), 5 (R0)   411.7, 409.4          433.5, 436.0          280.6, 279.6
 3    6 (MY), 7 (R0)   342.2, 354.9          336.7, 340.7          221.2, 296.8
 ===  ===============  ====================  ====================  =================
 
 Against the estimates of Ettringite-MME specification, section 7.2, which
 left 168 ps at the input pins and 142 ps at the output pins, the layout
-leaves 38.4 ps on the broadcast inputs and 114.2 ps on the outputs, and
-misses on the row 2 loads.
+leaves 38.3 ps on the broadcast inputs, 14.0 ps on the loads and 114.2 ps
+on the outputs.

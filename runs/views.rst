@@ -186,6 +186,6 @@ The station's clock runs through its word gate and reaches it 29 ps after
 the mean arrival at the engine registers (433.9 ps), and the data then
 takes 447 ps through weak repeaters with slews of 60 to 76 ps. Repair had
 no reason to do better, since the path meets setup by 78.5 ps against the
-tile's own arcs. The next attempts are a word gate fed higher in the clock
-tree, and a repair stage that holds the station-to-pin paths to the
-budget.
+tile's own arcs. The second of the attempts then named, a repair stage that
+holds the station-to-pin paths to the budget, met it at 999cc1d (record
+"Tile budget repair"), so the word gate stays where it is.
