@@ -135,3 +135,151 @@ Each draw took 17 minutes at 4 jobs. The runs were::
 
 The second passed with the twelve runs taking 35.6 s together. The control
 survivors 91, 97, 99, 102 and 103 were not examined.
+
+5. Survivors 14, 17 and 19
+==========================
+
+The three survivors of section 4 were examined again against the RTL, with
+the ideas that a one-cycle core reset could come from a register write, that
+a negative zero could show the extra step of mutant 17, and that two
+completions could follow each other in the tracker. None of them holds. No
+mutant of the three changes an output under stimulus that the specification
+allows, so no run was added and the bench, the model and the cases are
+unchanged. Each argument is given below with the run that supports it.
+
+5.1 Batch counter kept through a core reset (14)
+------------------------------------------------
+
+``core_rst`` has one source, the register in ``mme_control_core`` behind the
+two-flop synchronizer of ``rst_n``. CTRL holds only ``enable`` and
+``blocks_m1``, and no register write, APB reset or other event of the core
+asserts it. It is therefore high for as many ``clk`` cycles as ``rst_n`` is
+sampled low.
+
+The mutant lets ``batch_counted`` follow ``batch_done`` at every edge of the
+reset. The batch tracker clears ``batch_done`` at the first edge and the
+counter is cleared at every edge, so from the second edge on both hold the
+same state. The count differs only after a reset of exactly one cycle that
+meets a ``batch_done`` pulse. The minimum reset is 80 ns, about 108 cycles of
+``clk`` (Ettringite-MME interface, section 11.4).
+
+A copy of the apb run that drops ``rst_n`` so that ``core_rst`` meets
+``batch_done`` was run on the design and on the mutant, and was not kept.
+BATCHES read after the reset is given below for each reset length.
+
+===================  ======  ======
+``rst_n`` low        Design  Mutant
+===================  ======  ======
+1 cycle (0.74 ns)    0       1
+2 cycles             0       0
+108 cycles (80 ns)   0       0
+===================  ======  ======
+
+The one-cycle pulse gave the only difference::
+
+    GLITCH offset 4 BATCHES 1 slverr 0
+
+5.2 Row 0 step valid stuck at 1 (17)
+------------------------------------
+
+The sequencer registers its step counter into ``step_index`` in every cycle,
+and the stations carry it with the valid. Between rows the counter stays at
+0. Within a row a step is held back only by ``row_room``, which the scatter
+lowers only in the cycle after a push, and a push comes with step 0. Step 1
+issues before the fall, so every stall is at step 2. With the mutant the two
+tiles of row 0 see extra steps with index 0 or 2 alone. Their activations
+are zero, because the bank's lane selects are low in every cycle without a
+step.
+
+* An extra step 0 reads code word 0 and loads the even partial sum. The real
+  step 0 of the next row reads the word and loads the sum again, and the
+  hold copy of the previous row is taken no later than the edge at which a
+  step after step 1023 can write. The release pulses are taken only with steps 1020 and 1023.
+* An extra step 2 adds the four-term sum of zero activations to the even
+  partial sum. That sum is exactly zero and rounds to +0 whatever the signs
+  of the products (Ettringite-MME numerics, section 2), or it is NaN when the
+  weight of step 2 is NaN, and the real step 2 is then NaN as well. Extra
+  steps in consecutive cycles read the partial sum before the previous write,
+  but each writes the same value.
+
+A negative zero cannot tell the extra step apart. Activations of -0 (0x80)
+with positive weights give products of -0, but their exact sum is a zero of
+the fixed-point field, which ``mme_fp32_round`` and the model both turn into
++0 (the example "80 80 80 80" of Ettringite-MME numerics, section 5.1). A
+partial sum is therefore never -0 (Ettringite-MME numerics, section 3), and
+adding +0 returns it unchanged.
+
+5.3 Owed batch count (19)
+-------------------------
+
+``done_owed`` is set only when a final result beat (``head_done``) and the end
+of an empty batch (``empty_batch``) fall in the same cycle. The mutant drops
+the owed count only when a third completion comes in the next cycle, which
+cannot happen.
+
+* ``head_done`` needs a half 1 beat, and the beat after a half 1 beat is a
+  half 0 beat (Ettringite-MME interface, section 7.2), so it is never high in
+  two consecutive cycles.
+* ``empty_batch`` is registered from state ``RECORDS_DONE`` of the regroup
+  with no accepted token. The regroup then passes through ``CLEAR`` to
+  ``COLLECT`` and must take another record with ``route_last`` before it
+  returns, so two pulses are at least three cycles apart.
+
+The term ``done_owed && (head_done || empty_batch)`` is therefore never true
+in a state that the design reaches. Two completions in consecutive cycles
+are possible (a final beat, then an empty batch), but they do not set
+``done_owed``.
+
+5.4 Runs
+--------
+
+A copy of the bench with a monitor bound to internal signals, which the
+sign-off design check does not accept and which was not kept, counted the
+events below over the twelve runs on the design.
+
+=========================================================  ===================
+Event                                                      Count
+=========================================================  ===================
+Shortest ``core_rst`` pulse                                108 cycles
+Idle cycles of row 0 at step index 0                       659,933
+Idle cycles of row 0 at step index 2                       22,606, in one
+                                                           stall of the
+                                                           stalls run
+Idle cycles of row 0 at any other index                    0
+Completions in consecutive cycles                          0
+Final beat and empty batch in the same cycle               0
+=========================================================  ===================
+
+The mutant check was then run on the unchanged RTL and bench::
+
+    signoff run signoff/engine.toml --only lock,design,bench,mutants -j 4
+
+It passed, with the same draws and the same survivors as section 4. The
+check's line and its two items in ``report.json`` read::
+
+    PASS  mutants      2 of 2 items passed, 1335 s
+    all      90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+    control  75 % (at least 70), 15 of 20 caught (1 others proved equivalent)
+
+The survivors before and after this examination are listed below.
+
+========  ==========================================  ==========  =====================
+Mutant    Change                                      Before      After
+========  ==========================================  ==========  =====================
+14        ``batch_counted`` kept through core reset   survived    survived, needs a
+                                                                  one-cycle reset
+17        row 0 step valid stuck at 1                 survived    survived, no legal
+                                                                  stimulus
+19        owed batch count not held                   survived    survived, unreachable
+All       30 drawn over all modules                   27 caught   27 caught
+Control   20 drawn in control logic                   15 caught   15 caught
+========  ==========================================  ==========  =====================
+
+The bench figure ``bench_cycles`` stays at 36,115. The bench runs took 69 s
+together in this run, on a machine shared with two sign-off runs, against
+35.6 s in section 4. The coverage check was not run. The control survivors
+91, 97, 99, 102 and 103 were not examined. Two gaps remain in the bench: the
+broadcast stalls only once, in the stalls run, since the backpressure run
+never fills the 14 row slots of the scatter, and batches never overlap, so
+the tracker's four entries and the count of an empty batch that ends with a
+final beat are not tested.
