@@ -138,3 +138,69 @@ power and coverage figures of this layout were not written, so those of
 run signoff-6 on the layout of b5119e3 stand in the run table, and the
 engine row of ``runs/signoff.csv`` is that run's. No release run has been
 made.
+
+4. Recorded run of 999cc1d
+==========================
+
+``make signoff`` ran from a clean clone of 999cc1d with an empty build
+folder, with ``--record`` (the default), from 08:28 to 12:51 on a machine
+shared with the release run below. It exited 0: SIGNOFF PASS at both levels
+and every own check passed. The clone stood outside the project's usual
+parent folder, so the sign-off lock check had nothing to compare there
+(N/A); the lock was compared in the release run's tile check (PASS) and in
+CI. Its verdict lines and own check result lines read::
+
+    SIGNOFF PASS tile: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS engine: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    scan shift: PASS                      (tile)
+    scan shift: PASS                      (engine)
+    four-state: PASS
+    random start: PASS
+    random start check: PASS
+    slvt share: PASS
+    ir tiles: PASS
+    PASS bump points
+    PASS codebook path
+    PASS abstract
+    PASS pin table
+    PASS timing model                     (slow, typical, fast)
+    PASS tile budgets
+    exit 0 2026-12-24 12:51:43
+
+The floorplan, flat timing, bus plan, clock, broadcast and NoC checks print
+a bare PASS line, and all passed. The run wrote the engine row of
+``runs/signoff.csv``, committed with this record. Its main figures are
+listed below against the row it replaces, that of signoff-6 on the layout of
+b5119e3.
+
+======================  ==============  ==============
+Engine figure           signoff-6       999cc1d
+======================  ==============  ==============
+Setup slack, SS         +8.5 ps         +13.8 ps
+Hold slack, FF          +11.7 ps        +9.8 ps
+Shift setup / hold      -               +109.2 / +9.8 ps
+Cell area (spine)       7,440.9 um2     7,648.9 um2
+Wire length             1,114,450 um    1,283,765 um
+Power, TT               848.7 mW        848.6 mW
+IR drop                 -               1.70%
+Mutants, all / control  -               90% / 75%
+Synthesis cells         26,450          26,397
+======================  ==============  ==============
+
+The tile's figures equal those of signoff-7 and signoff-8 (setup
++24.9 ps, hold +9.2 ps, IR 0.63%, 84.7 mW).
+
+5. Release run of ecc8d33
+=========================
+
+``make signoff SIGNOFF_FLAGS=--release`` ran from a clean clone of ecc8d33
+(the same layout as 999cc1d) at the same time, from 08:47 to 12:29. The tile
+gave SIGNOFF PASS with 29 checks, the lock and record checks among them.
+The engine's sign-off was killed by the kernel for lack of memory after
+8,010 s, with 23 checks passed (lock among them) and none failed, while
+drc, lvs, routing, macros, levels, goals and record had not finished, since two engine sign-off runs at once need
+more than the machine's 47 GB. The own checks and ``make handoff`` (23
+files) then passed. The release run of the engine has therefore not been
+made. It would also have failed its record check, because the engine row
+then committed was that of signoff-6, whose wire length lies 15% below this
+layout's; the row is now that of the recorded run above.

@@ -2,19 +2,19 @@ name,figure,value
 engine,bench_cycles,36115
 engine,bench_lane_occupancy_permille,997
 engine,bench_macs_per_cycle,255
-engine,cell_area_um2,7440.86
+engine,cell_area_um2,7648.86
 engine,core_area_um2,130976
 engine,die_area_um2,278611
-engine,excepted_endpoints,246
+engine,excepted_endpoints,214
 engine,exceptions,16
-engine,hold_slack_ns,0.011703
+engine,hold_slack_ns,0.009778
 engine,max_delays_ns,5.7407
 engine,period_ns,0.7407
-engine,power_mw,848.711
-engine,setup_slack_ns,0.008494
-engine,synth_cells,26450
-engine,timed_endpoints,47810
-engine,wire_length_um,1.11445e+06
+engine,power_mw,848.554
+engine,setup_slack_ns,0.013766
+engine,synth_cells,26397
+engine,timed_endpoints,47778
+engine,wire_length_um,1.28376e+06
 tile,bench_cycles,36115
 tile,bench_lane_occupancy_permille,997
 tile,bench_macs_per_cycle,255
