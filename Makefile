@@ -68,7 +68,8 @@ synth-engine: build/engine/synth.v
 # Each step prints PASS or FAIL with its name. A step whose prerequisite
 # failed prints nothing, and .ci/run counts it as failed.
 TEST_STEPS := bench-tile bench-engine mutants-engine coverage-tile coverage-engine place-tile place-engine route-tile route-engine early-tile early-engine \
-              equiv-tile equiv-engine check-floorplan scan-tile scan-engine xprop random-start slvt bumps abstract pins codebook timing-model
+              equiv-tile equiv-engine check-floorplan scan-tile scan-engine xprop random-start survivors slvt bumps abstract pins \
+              codebook timing-model
 
 test: $(addprefix test-,$(TEST_STEPS))
 
@@ -114,6 +115,9 @@ test-xprop:
 test-random-start:
 	$(call step,random-start,$(MAKE) -s check-random-start)
 
+test-survivors:
+	$(call step,survivors,$(MAKE) -s check-survivors)
+
 test-abstract: build/engine/mme_engine.lef build/engine/final.gds
 	$(call step,abstract,$(MAKE) -s check-abstract)
 
@@ -145,8 +149,8 @@ test-check-floorplan: check-floorplan
 # SIGNOFF_FLAGS=--release, which compares the figures with runs/signoff.csv,
 # so a recorded run of the same layout must be committed first.
 SIGNOFF_FLAGS ?= --record
-OWN_CHECKS    := check-floorplan check-scan-tile check-scan-engine check-xprop check-random-start check-slvt \
-                 check-flat check-busplan check-clock check-bcast check-noc check-ir check-bumps \
+OWN_CHECKS    := check-floorplan check-scan-tile check-scan-engine check-xprop check-random-start check-survivors \
+                 check-slvt check-flat check-busplan check-clock check-bcast check-noc check-ir check-bumps \
                  check-codebook check-abstract check-pins check-timing-model check-budgets
 
 signoff: clean

@@ -203,8 +203,20 @@ check-bumps:
 RANDOM_START_SEEDS     ?= 1,2,3,4,5,6,7,8
 RANDOM_START_PLUSARGS  ?=
 
-.PHONY: check-random-start
+.PHONY: check-random-start check-survivors
 
 check-random-start:
 	python3 scripts/random_start.py --design designs/engine.json --build $(CHECKS) \
 	    --seeds $(RANDOM_START_SEEDS) $(foreach arg,$(RANDOM_START_PLUSARGS),--plusarg=$(arg))
+
+# ------------------------------------------------------------------------------
+# States of the surviving mutants
+# ------------------------------------------------------------------------------
+# The bench runs with checks bound into the engine, and a copy with mutant 17.
+# SURVIVOR_PLANT names a planted fault (core_pulse, owed_sticky) for the
+# negative test.
+SURVIVOR_PLANT ?=
+
+check-survivors:
+	python3 scripts/survivor_runs.py --design designs/engine.json --build $(CHECKS) \
+	    --simulator '$(SIM)' $(if $(SURVIVOR_PLANT),--plant $(SURVIVOR_PLANT))
