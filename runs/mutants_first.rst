@@ -283,3 +283,56 @@ broadcast stalls only once, in the stalls run, since the backpressure run
 never fills the 14 row slots of the scatter, and batches never overlap, so
 the tracker's four entries and the count of an empty batch that ends with a
 final beat are not tested.
+
+6. Survivor states under bound checks
+=====================================
+
+The sign-off mutant check reads the RTL with its assertions removed before
+it plants a mutant, so the engine's own assertions cannot stop one there.
+One of them, the lead check of the engine top, requires every broadcast row
+station to repeat the head station two cycles later, and that is exactly
+what mutant 17 breaks. The sign-off bench may not reach inside the design,
+so the states that mutants 14 and 19 need cannot be watched there either.
+
+``make check-survivors`` (``scripts/survivor_runs.py``) therefore runs the
+twelve bench runs of the sign-off bench in the simulator, with two checks
+bound into the engine from ``tb/survivors/survivor_checks.sv``. The first
+requires every core reset to last two cycles or more, the state that
+mutant 14 needs being a single-cycle reset. The second requires that an
+owed batch count never meets a further completion, the only state in
+which mutant 19 differs. A copy of the RTL with mutant 17 applied (the row
+0 station's valid held at 1) runs the same twelve runs with the engine's
+own assertions in force. Both bound checks start after the first reset of
+four cycles, as the engine's assertions do, because a random power-up state
+can give a single-cycle core reset before ``rst_n`` arrives.
+
+The results at 1448294 are given below. Each planted fault makes the state
+of one bound check reachable, and was run once to see the check fail.
+
+=====================================  ==========  ===================================
+Run                                    Result      First message
+=====================================  ==========  ===================================
+Design, bound checks                   12 of 12    none
+                                       passed
+Mutant 17, engine assertions           12 of 12    lead check of row 0 at 89 ns
+                                       stopped
+Planted ``core_pulse``, one-cycle      12 of 12    core reset of one cycle
+core reset at each batch completion    failed
+Planted ``owed_sticky``, owed count    12 of 12    owed count met by a completion
+held once set                          failed      (4 runs), no BENCH PASS (8)
+=====================================  ==========  ===================================
+
+The report of the design run ends with these lines::
+
+    mutant 17  test=apb                   FAIL: ERROR: mme_engine.sv:921: [ProcAssertFail] concurrent assertion failed
+
+    mutant 17 stopped by an assertion in 12 of 12 runs
+    survivor runs: PASS
+
+Mutant 17 is thus stopped by the design's own assertion in every run, but
+the sign-off draw still counts it as a survivor, since that check strips
+the assertion. Mutants 14 and 19 remain survivors of the draw as well. The
+bound checks show that the states they need do not arise in the twelve
+runs, which is a statement about this stimulus and not a proof over all
+legal stimulus. No formal proof was run. The whole check takes about 75 s
+on four simulator threads.
