@@ -406,6 +406,13 @@ module mme_tb;
   int   result_stall_percent = 0;
   logic result_hold          = 1'b0;
 
+  // beats let through a held port, one of them aimed at an empty batch
+  int     result_credit      = 0;
+  logic   empty_aim          = 1'b0;
+  int     empty_lead         = 0;
+  int     empty_countdown    = -1;
+  longint empty_record_cycle = 0;
+
   // one corrupted weight beat
   logic inject_enable  = 1'b0;
   int   inject_request = 0;
@@ -669,9 +676,25 @@ module mme_tb;
         result_cycle[result_index] = cycle;
       end
       result_index++;
+      if (result_credit > 0) begin
+        result_credit--;
+      end
       last_activity = cycle;
     end
-    result_ready <= !result_hold && !chance(PORT_RESULT, result_stall_percent);
+
+    // aim from the empty batch's record
+    if (empty_aim && route_valid && route_ready && route_last) begin
+      empty_aim          = 1'b0;
+      empty_countdown    = empty_lead;
+      empty_record_cycle = cycle;
+    end else if (empty_countdown > 0) begin
+      empty_countdown--;
+    end
+    if (empty_countdown == 0) begin
+      result_credit   = 1;
+      empty_countdown = -1;
+    end
+    result_ready <= (!result_hold || result_credit > 0) && !chance(PORT_RESULT, result_stall_percent);
   end
 
   // ==========================================================================
@@ -1106,19 +1129,137 @@ module mme_tb;
     run_batch(0, 1'b1);
   endtask
 
-  // Results held back for 34 rows overflow the staging, so the broadcast
-  // must stop, whatever step it is at.
+  // --------------------------------------------------------------------------
+  // Held result port
+  // --------------------------------------------------------------------------
   task automatic run_stalls();
+    run_row_stalls();
+    run_open_batches(1);
+  endtask
+
+  // The staging holds 14 rows, so with the port held the broadcast stops in
+  // the fourteenth row, about 12 rows after the first beat reaches the port.
+  // Each row then let out lets the stopped row finish, and the broadcast
+  // stops again in the row after it. The room falls two cycles after a row
+  // starts, so every stop is at step 2.
+  localparam int FILL_CYCLES  = 12 * STEPS + 512;
+  localparam int ROW_CYCLES   = STEPS + 256;
+  localparam int ROWS_LET_OUT = 2;
+  localparam int ROW_BEATS    = 4;
+
+  task automatic run_row_stalls();
     result_hold = 1'b1;
     start_batch(0);
     while (result_valid !== 1'b1) begin
       @(negedge clk);
     end
-    repeat (34 * STEPS) @(negedge clk);
+    repeat (FILL_CYCLES) @(negedge clk);
+    repeat (ROWS_LET_OUT) begin
+      result_credit = ROW_BEATS;
+      repeat (ROW_CYCLES) @(negedge clk);
+    end
     result_hold          = 1'b0;
     result_stall_percent = 20;
     wait_batch();
     finish_batch(0, 1'b0);
+    result_stall_percent = 0;
+  endtask
+
+  // One-row batches offered back to back behind the held port. Four wait in
+  // the tracker, the fifth waits to start and the sixth in the regroup, so
+  // the fifth issues no request and the seventh's record is not taken.
+  // Batches from the seventh on have no accepted record. The wait covers the
+  // weight loads and the row of the fourth batch, after which the fifth
+  // could otherwise start.
+  localparam int TRACKER_ENTRIES = 4;
+  localparam int OPEN_WAIT       = 3 * STEPS + 512;
+
+  // An empty batch ends this many cycles after its record transfers
+  localparam int EMPTY_LATENCY = 3;
+
+  task automatic run_open_batches(input int first);
+    int fifth;
+    int empty;
+    int last;
+    fifth = first + TRACKER_ENTRIES;
+    empty = fifth + 2;
+    last  = batch_count - 1;
+
+    // one memory seed for all
+    for (int b = first + 1; b <= last; b++) begin
+      if (batch_seed(b) != batch_seed(first) || batch_flavor(b) != batch_flavor(first)) begin
+        fail($sformatf("batch %0d has other memory contents than batch %0d", b, first));
+      end
+    end
+
+    result_hold   = 1'b1;
+    result_credit = 0;
+    offer_batch(first);
+    gather_end    = gather_offset[last] + batch_gathers(last);
+    result_end    = result_offset[last] + batch_results(last);
+    route_stop    = route_offset[empty] + batch_records(empty);
+
+    // four batches on the held port
+    while (gather_index < gather_offset[fifth]) begin
+      @(negedge clk);
+    end
+    repeat (OPEN_WAIT) @(negedge clk);
+    if (gather_index != gather_offset[fifth]) begin
+      fail($sformatf("batch %0d issued %0d requests while %0d batches wait for the result port",
+                     fifth, gather_index - gather_offset[fifth], TRACKER_ENTRIES));
+    end
+    if (route_next != route_offset[empty]) begin
+      fail($sformatf("records up to %0d taken while %0d batches wait for the result port, expected %0d",
+                     route_next, TRACKER_ENTRIES, route_offset[empty]));
+    end
+    expect_status(32'd1 << STATUS_BUSY, 32'd1 << STATUS_BUSY);
+    check_batches(batches_done);
+
+    // oldest out, first empty batch in
+    result_credit = batch_results(first);
+    while (result_index < result_offset[first + 1] || route_next < route_stop) begin
+      @(negedge clk);
+    end
+    repeat (8) @(negedge clk);
+    batches_done += 2;
+    check_batches(batches_done);
+
+    // final beats with, after and before an empty batch
+    end_with_empty(first + 1, empty + 1, 0);
+    end_with_empty(first + 2, empty + 2, 1);
+    end_with_empty(first + 3, empty + 3, -1);
+
+    result_hold = 1'b0;
+    wait_batch();
+    batches_done += 2;
+    settle_status();
+    expect_status(32'd1 << STATUS_BUSY, 32'd0);
+    check_errors(1'b0, 1'b1, 1'b0);
+    check_batches(batches_done);
+  endtask
+
+  // The beats of batch b before its final one pass, and the final beat is
+  // let through offset cycles after the end of the empty batch.
+  task automatic end_with_empty(input int b, input int empty, input int offset);
+    int final_beat;
+    final_beat    = result_offset[b] + batch_results(b) - 1;
+    result_credit = final_beat - result_index;
+    while (result_index < final_beat || result_valid !== 1'b1) begin
+      @(negedge clk);
+    end
+    empty_lead = EMPTY_LATENCY - 1 + offset;
+    empty_aim  = 1'b1;
+    route_stop = route_offset[empty] + batch_records(empty);
+    while (result_index <= final_beat || route_next < route_stop) begin
+      @(negedge clk);
+    end
+    if (result_cycle[final_beat] - empty_record_cycle != longint'(EMPTY_LATENCY + offset)) begin
+      fail($sformatf("final beat of batch %0d taken %0d cycles after the record of batch %0d, aimed at %0d",
+                     b, result_cycle[final_beat] - empty_record_cycle, empty, EMPTY_LATENCY + offset));
+    end
+    repeat (8) @(negedge clk);
+    batches_done += 2;
+    check_batches(batches_done);
   endtask
 
   // --------------------------------------------------------------------------

@@ -157,7 +157,18 @@ def stalls():
         else:
             assignment[t] = (3, 6)
     order = shuffled(assignment, generator)
-    return [Batch(records_for(assignment, generator, order), 1, 0x7001)]
+    batches = [Batch(records_for(assignment, generator, order), 1, 0x7001)]
+
+    # one-row batches that stay open behind a held result port, then batches
+    # without an accepted record. They share one memory seed, because the
+    # bench answers every request with the seed of the batch offered first.
+    for token, expert in ((10, 11), (20, 12), (30, 13), (40, 14), (50, 15), (60, 16)):
+        records = [model.Route(token, expert, expert, gate(generator), gate(generator))]
+        batches.append(Batch(records, 1, 0x7002))
+    for token, expert in ((70, 64), (80, 65), (90, 70), (100, 127)):
+        records = [model.Route(token, 3, expert, gate(generator), gate(generator))]
+        batches.append(Batch(records, 1, 0x7002))
+    return batches
 
 
 def special():
