@@ -183,8 +183,8 @@ The minor findings are listed below.
    * - m2
      - Single-buffered lists idle the engine for about 3,000 cycles a batch.
      - minor
-     - Accepted. ``route_ready`` stays low until the last row of the batch
-       has been issued.
+     - Accepted. ``route_ready`` stays low until the sequencer has taken
+       the last group of the batch from the lists.
      - ``test=regroup`` (two batches back to back). Pass at 744b55d.
    * - m3
      - A core reset while ``result_valid`` is high and ``result_ready`` low

@@ -112,9 +112,24 @@ Bits     Field     Content
 A batch is the sequence of records from the first record transferred after
 the previous batch closed up to and including the record that carries
 ``route_last``. It holds at most 256 tokens. A batch closes when the engine
-can take the first record of the next batch, which is once its last row has
-been issued to the tiles (all its gate weights have then been read). A batch
-without an accepted record closes when its sort ends.
+can take the first record of the next batch, which is once the sequencer has
+taken the tokens and gate weights of the batch's last group from the lists.
+That can be some rows before the last row of the batch is issued to the
+tiles. A batch without an accepted record closes when its sort ends.
+
+Up to four closed batches with results can wait for their result beats at
+once. While four wait, the next batch waits to start and issues no gather
+request, the lists can take the records of one more batch, and
+``route_ready`` then stays low. The oldest waiting batch frees its place
+when its final result beat transfers.
+
+A batch without an accepted record (an empty batch) arises only from records
+whose experts are all 64 or more, so it always sets ``err_expert``. It
+issues no gather request and no result beat, ends 3 ``clk`` cycles after its
+``route_last`` record transfers, and is counted in BATCHES then, also while
+earlier batches still wait for their results. When it ends in the same cycle
+as the final result beat of another batch, one of the two is counted a cycle
+later.
 
 ``route_ready`` is low from the transfer of the ``route_last`` record until
 the batch closes, because the lists are single-buffered. It is also low while

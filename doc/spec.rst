@@ -97,8 +97,8 @@ Bits     Field    Content of row *t* of list *s*
 
 The sorted order is expert ascending, then token ascending, then slot. Each
 expert list is cut into groups of at most 16 entries. The lists are single
-buffered, so the next batch is accepted only once the current batch has issued
-its last row.
+buffered, so the next batch is accepted only once the sequencer has taken the
+last group of the current batch from them.
 
 3.3 Gather program and buffers
 ------------------------------
@@ -144,7 +144,8 @@ gates, expert and block of the row to the scatter.
 
 The sequencer issues a step only while the scatter reports room
 (``row_room``, section 3.7). A result port held not ready therefore stalls
-the broadcast, also in the middle of a row.
+the broadcast in the middle of a row. The scatter lowers the room two cycles
+after the push at step 0, so every stall falls at step 2.
 
 3.6 Lanes
 ---------
@@ -203,8 +204,8 @@ are written but never read.
 
 A row is held from its push until its last beat is taken by the result port
 register. ``row_room`` is high while fewer than 14 rows are held, so a result
-port held not ready stops the sequencer after 14 rows, and the results
-already computed wait in staging.
+port held not ready stops the sequencer at step 2 of the fourteenth held
+row, and the results already computed wait in staging.
 
 4. Pipeline
 ===========
