@@ -336,3 +336,53 @@ bound checks show that the states they need do not arise in the twelve
 runs, which is a statement about this stimulus and not a proof over all
 legal stimulus. No formal proof was run. The whole check takes about 75 s
 on four simulator threads.
+
+7. Open batches in the stalls run
+=================================
+
+The counts of section 5.4 showed two gaps in the bench: the broadcast
+stalled only once, and batches never overlapped, so the tracker never held
+more than one entry and ``done_owed`` was never set. From 2135e62 the
+stalls run lets single rows out of the held result port, and then offers six
+one-row batches and four batches without an accepted record behind it. The
+bench checks at the ports that the fifth batch issues no request and that
+later records wait while four batches wait for results, and it places three
+final beats in, one cycle after and one cycle before the cycle in which an
+empty batch ends, reading BATCHES after each. The workload run and its
+figures are unchanged.
+
+A copy of the bench with a monitor bound to internal signals, which was not
+kept, counted the events below over the twelve runs before and after the
+change.
+
+=========================================================  =========  ==========
+Event                                                      Before     2135e62
+=========================================================  =========  ==========
+Most tracker entries in use                                1          4
+Cycles with ``full`` asserted                              0          3,867
+Cycles a record waited at the route port                   0          13,338
+``done_owed`` set                                          0          1
+Completions in consecutive cycles                          0          2
+Broadcast stalls, all at step 2                            1          3
+=========================================================  =========  ==========
+
+A tracker copy that drops the owed count (``batch_done`` without
+``done_owed``) fails the new stalls run with four BATCHES mismatches, where
+the bench before passed with the same fault, and a copy whose ``full``
+stays low fails on the request check. On the same content, the sign-off
+checks gave the lines below (the lock check had nothing to compare in that
+clone)::
+
+    PASS  design       14 of 14 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  mutants      2 of 2 items passed, 1481 s
+    PASS  coverage     3 of 3 items passed
+
+The mutant draw gave 27 of 30 and 15 of 20 again, with the same survivors,
+since survivor 19 differs only when an owed count meets a further
+completion, which the monitor still never saw. Line coverage rose to
+98.8% (1,311 of 1,327) and branch coverage to 98.0% (600 of 612), the new
+branch being the regroup's wait for the sequencer. The bench runs took 64 s
+in all on a machine shared with a sign-off run, against 69 s for the
+unchanged bench on the same machine, so the 40 s that the sign-off bench
+allows was not measured on an idle machine.
