@@ -204,3 +204,54 @@ files) then passed. The release run of the engine has therefore not been
 made. It would also have failed its record check, because the engine row
 then committed was that of signoff-6, whose wire length lies 15% below this
 layout's; the row is now that of the recorded run above.
+
+6. Release run of 76b69c2
+=========================
+
+``make signoff SIGNOFF_FLAGS=--release`` ran from a clean clone of 76b69c2
+with an empty build folder, alone on the machine, from 15:22 to 20:15. The
+tile's sign-off ended at 16:16 and the engine's at 19:53. The clone stood
+where the lock folder is found, so the lock check compared the locked limits
+at both levels. The release bars leave nothing open, and the record
+check compared the figures with ``runs/signoff.csv``, the row of the
+recorded run above. The run exited 0. Its verdict lines and the own
+check result lines read::
+
+    SIGNOFF PASS tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    PASS  lock         2 of 2 items passed, 0 s             (engine)
+    PASS  record       18 of 18 items passed, 0 s           (engine)
+    scan shift: PASS                      (tile)
+    scan shift: PASS                      (engine)
+    four-state: PASS
+    random start: PASS
+    random start check: PASS
+    slvt share: PASS
+    ir tiles: PASS
+    PASS bump points
+    PASS codebook path
+    PASS abstract
+    PASS pin table
+    PASS timing model                     (slow, typical, fast)
+    PASS tile budgets
+    exit 0 2026-12-24 20:15
+
+The floorplan, flat timing, bus plan, clock, broadcast and NoC checks print
+a bare PASS line, and all passed. ``make handoff`` built the 23 files of the
+hand-off set, and its manifest names 76b69c2 with no uncommitted change.
+
+The own check reports equal those of the recorded run, apart from folder
+names, and the timing model check gives 1.95 ps, 1.93 ps and 1.13 ps as the
+largest difference at the slow, typical and fast corners. The run rebuilt
+the layout of the recorded run byte for byte: the engine
+and tile DEF files, the engine database and both synthesis netlists are
+equal, and the engine GDS differs only in the time stamps of its library
+and cell records (283 records). The engine's figures are therefore those of
+section 4 (setup +13.8 ps at SS, hold +9.8 ps at FF, IR drop 1.70%,
+848.6 mW), and the tile's are +24.9 ps, +9.2 ps, 0.63% and 84.7 mW.
+
+The run is release 1.0. Neither the RTL nor the constraints, the flow or
+the sign-off configuration have changed since. Later commits change the
+bench, add the survivor check and correct documents, and ``make signoff``
+at such a commit also runs ``check-survivors``, which the release run did
+not.

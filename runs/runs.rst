@@ -43,6 +43,8 @@ signoff-9   999cc1d  tile    SIGNOFF PASS    +24.9   0         +9.2    -        
 signoff-9   999cc1d  engine  SIGNOFF PASS    +13.8   0         +9.8    -         0      278,611   make_signoff.rst
 release-1   ecc8d33  tile    SIGNOFF PASS    +24.9   0         +9.2    -         0      17,190    make_signoff.rst
 release-1   ecc8d33  engine  killed, memory  -       -         -       -         -      278,611   make_signoff.rst
+release-2   76b69c2  tile    SIGNOFF PASS    +24.9   0         +9.2    -         0      17,190    make_signoff.rst
+release-2   76b69c2  engine  SIGNOFF PASS    +13.8   0         +9.8    -         0      278,611   make_signoff.rst
 survivor-1  1448294  engine  own check PASS  -       -         -       -         -      -         mutants_first.rst
 trial-1     f948d2b  engine  final GDS       +1.8    0         +11.2   0         0      278,611   views.rst
 ==========  =======  ======  ==============  ======  ========  ======  ========  =====  ========  ===================
