@@ -253,14 +253,14 @@ Total                                             2,005
 Vertical segments longer than about 200 um are planned on M7 and shorter
 ones on M5. Clock nets stay off M7 and run on M4 to M6. The M7 tracks over
 the spine, between the tile columns, are shared as listed below, from the
-bus plan check on the routed engine of run route-7.
+bus plan check on the release layout in release-2.
 
 ======================================  ======  =====================================
 Owner                                   Tracks  Use
 ======================================  ======  =====================================
 NoC of the chip, every third track      1,018   empty in the engine's layout
 Engine supply straps (VDD, VSS)         680     one track wide, 2 of every 9 tracks
-Engine signals                          1,356   142,670 um of wire, 15.5% of their length
+Engine signals                          1,356   142,743 um of wire, 15.5% of their length
 Total over the spine (x = 107 to 303)   3,054
 ======================================  ======  =====================================
 
@@ -332,24 +332,24 @@ extraction (``shift`` marks the scan nets, which are timed in that mode).
 ==  =====  ===========  =================  =========  =======  =========  ==========
 ID  Paths  Length (um)  Layers used        Repeaters  Planned  M7 shapes  Slack (ps)
 ==  =====  ===========  =================  =========  =======  =========  ==========
-B1  64     212          M2,M3,M4,M5,M6,M7  0 to 9     1        1113       154.8
+B1  64     212          M2,M3,M4,M5,M6,M7  0 to 9     1        1215       154.8
 B2  37     197          M2,M3,M4,M5,M6,M7  0 to 6     0        18         425.5
-B3  160    199          M2,M3,M4,M5,M6,M7  4 to 8     0        685        399.6
+B3  160    199          M2,M3,M4,M5,M6,M7  4 to 8     0        691        399.6
 B4  320    105          M2,M3,M4,M5,M6,M7  1 to 5     0        651        443.8
-B5  640    147          M2,M3,M4,M5,M6,M7  2 to 6     0 or 1   1359       345.2
+B5  640    147          M2,M3,M4,M5,M6,M7  2 to 6     0 or 1   1392       345.2
 L1  274    197          M2,M3,M4,M5,M6,M7  0 to 7     1        744        216.0
 L2  269    174          M2,M3,M4,M5,M6,M7  1 to 5     0        689        525.4
-L3  269    544          M2,M3,M4,M5,M6,M7  7 to 14    1        4485       374.2
+L3  269    544          M2,M3,M4,M5,M6,M7  7 to 14    1        4462       374.1
 L4  1069   91           M2,M3,M4,M5,M6,M7  1 to 5     0        1437       469.0
-L5  1112   245          M2,M3,M4,M5,M6,M7  2 to 8     0 or 1   4024       318.0
-R1  273    242          M2,M3,M4,M5,M6,M7  1 to 7     0 or 1   716        335.0
+L5  1112   245          M2,M3,M4,M5,M6,M7  2 to 8     0 or 1   4027       327.1
+R1  273    242          M2,M3,M4,M5,M6,M7  1 to 7     0 or 1   710        335.0
 R2  274    180          M2,M3,M4,M5,M6,M7  1 to 5     0        233        482.1
 R3  169    30           M2,M3,M4,M5        0 to 2     0        0          530.2
 R4  136    398          M2,M3,M4,M5,M6,M7  7 to 11    1        1126       374.9
 R5  259    83           M2,M3,M4,M5,M6,M7  0 to 3     0        36         505.5
 R6  10     80           M2,M3,M4,M5,M6,M7  3 to 5     1        45         200.3
 A1  331    184          M2,M3,M4,M5,M6,M7  0 to 6     1        297        434.9
-A2  4096   564          M2,M3,M4,M5,M6,M7  3 to 14    2 to 4   118585     282.9
+A2  4096   564          M2,M3,M4,M5,M6,M7  3 to 14    2 to 4   117943     282.9
 Q1  1053   150          M2,M3,M4,M5,M6,M7  0 to 7     2        390        228.6
 Q2  271    175          M2,M3,M4,M5,M6,M7  0 to 9     2        1242       227.3
 Q3  141    61           M2,M3,M4,M5,M6,M7  0 to 5     1        9          268.2
@@ -362,9 +362,9 @@ E1  8482   695          M2,M3,M4,M5,M6,M7  1023       tree     53         shift
 C1  64     613          M2,M3,M4,M5,M6,M7  1 to 16    2 or 3   96         shift
 ==  =====  ===========  =================  =========  =======  =========  ==========
 
-The figures are those of the bus plan check's report on the routed engine
-of run route-7 of the run table (port band and station boxes), which
-leaves all 2,135 reserved M7 tracks empty. Every
+The figures are those of the bus plan check's report on the release layout
+in the release run release-2 of the run table (port band and station
+boxes), which leaves all 2,135 reserved M7 tracks empty. Every
 segment meets timing, the tightest being B1 at 155 ps. The port registers
 now stand at their pins, and the stations of the trunk lines and of rows 0
 and 3 in their boxes, so R2 to R5, L2, L4, A1 and the north ports keep to

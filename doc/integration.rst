@@ -8,11 +8,11 @@ edge, where the NoC router abuts, and its supply pins are M9 straps over the
 whole outline. The chip carries 48 engines. These notes give what the chip
 team needs to place, connect, power, time and test one of them.
 
-The figures come from the routed layout of run route-7 (flow of e32c8b8)
-unless another run is named. The make signoff runs of adf89da and f948d2b
-rebuilt that layout byte for byte, and give the pin table, the track grid,
-the insertion delays and the scan chains (records "make signoff runs" and
-"Hand-off views and their checks").
+The figures come from the release layout, which 999cc1d builds, and from
+the checks of the release run release-2 of 76b69c2 on it, unless another run
+is named (record "make signoff runs", section 6). That run rebuilt the
+layout of the recorded run signoff-9 byte for byte. The scan chains and the
+pin table have not changed since route-7.
 
 1. Hand-off set
 ===============
@@ -78,9 +78,9 @@ given in section 2.3. They are empty in the layout and open in the abstract,
 with the clearance that a NoC wire of minimum width on the track needs. A
 NoC wire must be of minimum width and stay on its track, since the engine's
 parasitics and timing model hold exactly such a wire on every reserved
-track. Over the spine the run route-7 gives the NoC 1,018 tracks, the
-engine's supply straps 680 and its signals 1,356 (Ettringite-MME bus plan,
-section 4). Over the tiles M7 carries only the engine's supply straps
+track. Over the spine the bus plan check of release-2 gives the NoC 1,018
+tracks, the engine's supply straps 680 and its signals 1,356
+(Ettringite-MME bus plan, section 4). Over the tiles M7 carries only the engine's supply straps
 between the NoC tracks.
 
 4. Power
@@ -99,11 +99,10 @@ VDD   160     *x* = 9.68, *y* = 21.60     10 columns by 16 rows, 43.2
 VSS   135     *x* = 28.08, *y* = 43.20    9 columns by 15 rows, 43.2
 ====  ======  ==========================  ==========================
 
-The engine draws 848.7 mW in the workload at the typical corner, or about
+The engine draws 848.6 mW in the workload at the typical corner, or about
 1.21 A through each rail at 0.70 V. The eight tiles take 678 mW of it
-(121 mA each) and the spine with its SRAMs the rest (sign-off run
-signoff-6, on the layout that b5119e3 builds, which has the power grid of
-route-7). That is about 7.6 mA on average for each VDD landing and 9.0 mA
+(121 mA each) and the spine with its SRAMs the rest (sign-off of
+release-2). That is about 7.6 mA on average for each VDD landing and 9.0 mA
 for each VSS landing.
 
 The static IR drop is limited to 3% on each rail, counted from the landings
@@ -115,9 +114,9 @@ and grid comes on top of the 3%.
 ===========================================  =====  =====  =====  ===============================
 Share                                        Limit  VDD    VSS    Run
 ===========================================  =====  =====  =====  ===============================
-Engine, landings to its cells and tile pins  2%     1.07%  1.70%  signoff-6, layout of b5119e3
-Engine, at the worst tile landing            2%     0.57%  1.69%  own IR check, layout of b5119e3
-Tile, its pins to its cells                  1%     0.60%  0.51%  signoff-2, 72c3304
+Engine, landings to its cells and tile pins  2%     1.07%  1.70%  sign-off of release-2
+Engine, at the worst tile landing            2%     0.57%  1.69%  own IR check of release-2
+Tile, its pins to its cells                  1%     0.63%  0.52%  sign-off of release-2
 Chip, bumps and grid up to the landings      none
 ===========================================  =====  =====  =====  ===============================
 
@@ -132,8 +131,9 @@ the pin, as the timing views and the hand-off constraints count it, and with
 the ``BUFx4_ASAP7_75t_R`` driver that the engine's own constraints put on
 the pin. The figures were measured on the layout of route-7, rebuilt at
 adf89da, with the ``func`` constraints and the layout's extracted
-parasitics. The ECO stage of that layout reports the same 433.9 ps and
-312.6 ps with the driver.
+parasitics. The clock tree has not changed since, and the clock check of
+release-2 reads 433.9 ps at the slow corner and 312.5 ps at the fast one
+with the driver.
 
 ===========  =======  ========================  ========================
 Clock        Corner   Ideal edge at the pin     BUFx4 driving the pin
@@ -162,7 +162,7 @@ ample room.
 Every stream port is registered next to its pin, and no port path has logic
 beyond that register. The port registers are clocked within 6.4 ps of the
 mean arrival at the engine registers at the slow corner (6.6 ps flat with
-the tiles), against a limit of 30 ps (run route-7). The budgets below count
+the tiles), against a limit of 30 ps (clock check of release-2). The budgets below count
 from that mean arrival. The engine's timing assumes a ``BUFx4_ASAP7_75t_R``
 driving each input and a load of 5 fF on each output.
 
@@ -256,8 +256,7 @@ Spine APB, 36          1       ``apb_clk``    83
 ``scan_en`` is held low in functional mode and changes only with both clocks
 stopped. The tester must hold it stable for two shift periods (10 ns) before
 the next clock edge. Its buffer tree reaches its last load at 1,214.6 ps
-at the slow corner (bus plan check on the layout of route-7, rebuilt at
-adf89da).
+at the slow corner (bus plan check of release-2).
 
 10. Timing model bounds
 =======================
@@ -270,15 +269,15 @@ track. Each timing view takes the coupling to these wires at a Miller factor
 of its own, stated at the head of the view, as listed below. The engine was
 closed against Miller 2 for setup at the slow corner and Miller 0 for hold
 at the fast corner. The flat timing of the engine with its tiles meets both
-bounds (NoC coupling check, run noc-3 on the layout of route-7).
+bounds (NoC coupling check of release-2).
 
-=============  =============  ====================================  ========================
-Timing view    Miller factor  NoC wires taken as                    Flat timing, run noc-3
-=============  =============  ====================================  ========================
-slow           2              switching against the engine's wires  +4.7 ps setup at SS
-typical        1              grounded                              +10.0 ps setup at SS
+=============  =============  ====================================  ==========================
+Timing view    Miller factor  NoC wires taken as                    Flat timing, release-2
+=============  =============  ====================================  ==========================
+slow           2              switching against the engine's wires  +3.0 ps setup at SS
+typical        1              grounded                              +9.9 ps setup at SS
 fast           0              switching with the engine's wires     +9.3 ps hold at FF
-=============  =============  ====================================  ========================
+=============  =============  ====================================  ==========================
 
 NoC wires that switch with a larger effect than these bounds, for example
 with edges faster than those of the engine's wires beside them, must be
@@ -296,8 +295,8 @@ values and lists them at the head of the view. At the slow corner they are
 the clock-to-output of ``weight_ready`` (moved by -237.7 ps late and
 +16.9 ps early), the setup of ``act_valid`` (-4.0 ps) and of
 ``result_ready`` (-2.8 ps). After the correction all 4,024 arcs of each
-corner agree within 1.96 ps (record "Hand-off views and their checks",
-layout of adf89da). The ``scan_out`` ports keep their clock-to-output arcs
+corner agree within 1.95 ps at the slow corner, 1.93 ps at the typical and
+1.13 ps at the fast (timing model check of release-2). The ``scan_out`` ports keep their clock-to-output arcs
 in every view, for the chip's ``shift`` mode.
 
 10.3 SRAM views
@@ -312,19 +311,13 @@ SRAM to the broadcast head, and the codebook reads in every tile.
 11. Open
 ========
 
-* The engine is not signed off. Its whole sign-off on this layout failed
-  only its crossings and sdc checks, on the functional constraints of the
-  tile chain inputs, and both are mended in the configuration since. No
-  whole run of the mended configuration has been made, so the engine's IR
-  drop and power figures in section 4 are still those of signoff-6.
-* The tile port budgets are missed by the ``load_`` inputs of row 2, at
-  474.4 ps against 450 ps (Ettringite-MME clocks, resets and test, section
-  6.3). This is inside the engine and changes nothing at its ports.
-* No release has been made. The hand-off set of section 1 has been built
-  and checked from this layout (record "Hand-off views and their checks").
+* The engine and the tile are signed off on this layout, and the release
+  run gave SIGNOFF PASS with the release bars at both levels (record
+  "make signoff runs", section 6).
 * The NoC coupling bounds are pessimistic and were not checked by a
   crosstalk-aware timer. The tiles' own M6 wires under the NoC are not
   modelled, since the tile parasitics come from the tile alone, and the
   ``shift`` mode was not timed with the NoC wires.
+* The SRAM views are typical only (section 10.3).
 * The sign-off extraction has one set of rules for ASAP7, so the SPEF of
   the three corners are the same file at each level.

@@ -463,9 +463,10 @@ station registers the same arrival as the tile registers.
 7.3 Known risks
 ---------------
 
-The requirements name four risks of the architecture. The routed engine of
-run route-7 (flow of e32c8b8) answers each of them with the figures in the
-table below. Slacks are setup slacks at the slow corner with the derates
+The requirements name four risks of the architecture. The release layout,
+which 999cc1d builds, answers each of them with the figures in the table
+below, from the own checks and the layout logs of the release run
+release-2. Slacks are setup slacks at the slow corner with the derates
 and uncertainty of section 7.1.
 
 .. list-table::
@@ -486,19 +487,18 @@ and uncertainty of section 7.1.
        which leaves 1,356 tracks (44%) to signals. Their wires fill 15.5% of
        the length of those tracks, and global routing used 2.4% of the M7
        capacity with no overflow on any layer.
-     - Broadcast latency and bus plan checks on route-7, Ettringite-MME bus
-       plan, sections 4 and 7
+     - Broadcast latency and bus plan checks of release-2, Ettringite-MME
+       bus plan, sections 4 and 7
    * - The 256-bit weight stream and eight 32-bit result buses compete for
        the same tracks.
      - The two buses meet on M7 over the bank block, where the weight trunk
-       runs south to trunk station 1 (L3, 269 bits, 545 um, 4,485 M7
+       runs south to trunk station 1 (L3, 269 bits, 545 um, 4,462 M7
        shapes) and the results of rows 2 and 3 return north from it (R4,
-       140 bits, 398 um, 1,126 M7 shapes). L3 meets timing with +374.2 ps
+       136 bits, 398 um, 1,126 M7 shapes). L3 meets timing with +374.1 ps
        and R4 with +374.9 ps. Every weight segment (L1 to L5) keeps at
        least +216.0 ps and every result segment (R1 to R6) at least
        +200.3 ps. Routing ended with no overflow and no violation.
-     - Bus plan check on route-7, Ettringite-MME bus plan, section 7, run
-       table row route-7
+     - Bus plan check of release-2, Ettringite-MME bus plan, section 7
    * - Inside the tile, the codebook read, decode and multiply path starts
        behind a 218 ps SRAM access.
      - The codebook read has a pipeline stage of its own, from the SRAM
@@ -508,13 +508,12 @@ and uncertainty of section 7.1.
        (section 4.2). The worst path behind a codebook read, into a lane's
        weight register, has +336.8 ps, and the worst behind a code buffer
        read +336.7 ps.
-     - Codebook path check (``check-codebook``) on the tile of route-7,
-       rebuilt at adf89da
+     - Codebook path check (``check-codebook``) of release-2
    * - Tile pins must reach the spine from both mirrored orientations.
      - Every tile pin is on the spine-facing edge, and mirroring keeps
        their order. The row segments join all eight tiles, four placed MY
        and four R0: B5 with 640 paths (longest 147 um, +345.2 ps), L5 with
-       1,112 paths (245 um, +318.0 ps) and R1 with 273 paths (242 um,
+       1,112 paths (245 um, +327.1 ps) and R1 with 273 paths (242 um,
        +335.0 ps). All 64 tile chain hops (C1) join their pins. The check
        does not report the two orientations apart.
-     - Bus plan check on route-7, Ettringite-MME bus plan, section 7
+     - Bus plan check of release-2, Ettringite-MME bus plan, section 7
