@@ -171,9 +171,35 @@ foreach {pattern line} $stations {
     }
 }
 
+# The middle, in y, of a tile's pins of one group, such as load or result
+proc tile_pin_middle {group} {
+    global tile_master
+    set low  ""
+    set high ""
+    foreach mterm [[[ord::get_db] findMaster $tile_master] getMTerms] {
+        if {![string match "${group}_*" [$mterm getName]]} {
+            continue
+        }
+        foreach mpin [$mterm getMPins] {
+            foreach shape [$mpin getGeometry] {
+                set bottom [ord::dbu_to_microns [$shape yMin]]
+                set top    [ord::dbu_to_microns [$shape yMax]]
+                set low  [expr {$low eq "" ? $bottom : min($low, $bottom)}]
+                set high [expr {$high eq "" ? $top : max($high, $top)}]
+            }
+        }
+    }
+    if {$low eq ""} {
+        error "floorplan: tile $tile_master has no pin of group $group"
+    }
+    return [expr {($low + $high) / 2}]
+}
+
 foreach line [lsort [array names line_members]] {
     if {$line eq "head"} {
         set y $head_y
+    } elseif {[regexp {^pins_([0-3])_([a-z]+)$} $line -> row group]} {
+        set y [expr {$row_base + (3 - $row) * $row_pitch + [tile_pin_middle $group]}]
     } elseif {[regexp {^row_([0-3])$} $line -> row]} {
         set y [expr {$row_base + (3 - $row) * $row_pitch + $tile_height / 2}]
     } elseif {[regexp {^gap_([0-3])_([0-3])$} $line -> upper lower]} {

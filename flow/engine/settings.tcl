@@ -78,17 +78,21 @@ set macro_grid      {0.054 0.048}
 set macro_halo      {1.08 5.0}
 
 # Stations stand on the line given: the middle of the bank block, a row's
-# centre line, or the gap between two rows. Each line outside the bank block
-# holds one station of every bus that reaches it. A line's box is as tall as
-# its registers need at the station density. Inside the bank block a box
-# spans the centre channel. A line at or beyond the block's north or south
-# edge gets a wider box just outside the block.
+# centre line, the gap between two rows, or the middle of one pin group of
+# a row's tiles (pins_ROW_GROUP). A line's box is as tall as its registers
+# need at the station density. Inside the bank block a box spans the centre
+# channel. A line at or beyond the block's north or south edge gets a wider
+# box just outside the block.
 #
-# Inside the block only the broadcast stations are held. The channel is the
-# only room there for the repeaters of the vertical buses, and with the row 1
-# load and result stations and the bank write registers held in it as well,
-# the repeaters piled up at the boxes' edges and the ECO's reroute left up to
-# 434 violations there (Ettringite-MME bus plan, section 2).
+# A tile's load pins lie 102 to 159 um and its result pins 4 to 37 um above
+# its south edge, away from the row's centre line at 81 um. The row 1 load pins
+# face the block's north edge and the row 2 result pins its south edge, so
+# those stations join the trunk stations on the gap lines. The row 2 load
+# and the row 1 result stations stand in the channel beside their pin
+# groups, clear of the broadcast boxes. Held on the row lines instead, the
+# load stations stood about 100 um from their pins and crowded the
+# broadcast boxes; held on all four pin groups in the channel, the ECO's
+# reroute did not converge (Ettringite-MME bus plan, section 7).
 set station_height  8.64
 set station_density 0.3
 set station_wide    54.0
@@ -105,7 +109,11 @@ set stations {
     {g_load_row\[0\]\.}                                           row_0
     {g_result_row\[0\]\.}                                         row_0
     {g_bcast_row\[1\]\.}                                          row_1
+    {g_load_row\[1\]\.}                                           gap_0_1
+    {g_result_row\[1\]\.}                                         pins_1_result
     {g_bcast_row\[2\]\.}                                          row_2
+    {g_load_row\[2\]\.}                                           pins_2_load
+    {g_result_row\[2\]\.}                                         gap_2_3
     {g_bcast_row\[3\]\.}                                          row_3
     {g_load_row\[3\]\.}                                           row_3
     {g_result_row\[3\]\.}                                         row_3
