@@ -47,6 +47,8 @@ release-2   76b69c2  tile    SIGNOFF PASS    +24.9   0         +9.2    -        
 release-2   76b69c2  engine  SIGNOFF PASS    +13.8   0         +9.8    -         0      278,611   make_signoff.rst
 survivor-1  1448294  engine  own check PASS  -       -         -       -         -      -         mutants_first.rst
 trial-1     f948d2b  engine  final GDS       +1.8    0         +11.2   0         0      278,611   views.rst
+trial-2     f797515  engine  ECO, stopped    -71.5   -277.1    +11.4   0         -      278,611   stations.rst
+trial-3     503024d  engine  final GDS       +4.8    0         +10.9   0         0      278,611   stations.rst
 ==========  =======  ======  ==============  ======  ========  ======  ========  =====  ========  ===================
 
 The WNS of noc-1 and route-4 is that of flat timing with the NoC wires
@@ -60,11 +62,16 @@ the slow corner and 0 at the fast; those of noc-2 are the NoC check's
 Miller 2 setup and Miller 0 hold. The layout of route-6 was built from the
 routed database of 30e52f6 with the flow of b5119e3, and CI's rebuild of
 b5119e3 from a clean clone gave the same DEF. signoff-6 ran on that layout
-with the sign-off files of 536884e. Rows route-7 and noc-3 ran on the
-flow of e32c8b8, which adds the port band and the station boxes. Their WNS
-and hold are those of the ECO and of the NoC check, as for route-6 and
-noc-2. signoff-7 and signoff-8 are the ``make signoff`` runs from clean
-clones; both rebuilt the layout of route-7 byte for byte, and the engine
-run of signoff-7 failed its crossings and sdc checks and was stopped
-before its last steps. trial-1 held the row 1 and row 2 load stations on
-their row lines; its WNS and hold are those of its ECO.
+with the sign-off files of 536884e. Rows route-7 and noc-3 ran on the flow
+of e32c8b8, which adds the port band and the station boxes. Their WNS and
+hold are those of the ECO and of the NoC check, as for route-6 and noc-2.
+signoff-7 and signoff-8 are the ``make signoff`` runs from clean clones;
+both rebuilt the layout of route-7 byte for byte, and the engine run of
+signoff-7 failed its crossings and sdc checks and was stopped before its
+last steps. trial-1 held the row 1 and row 2 load stations on their row
+lines; its WNS and hold are those of its ECO. trial-2 ran the flow of
+f797515 with the row 1 and row 2 load and result stations boxed in the
+centre channel beside their pins; its figures are those of ECO round 4, the
+last that reported, before the run was stopped in the router. trial-3 ran
+the station lines that 503024d commits, from the release netlists; its WNS
+and hold are those of its ECO.
