@@ -68,7 +68,7 @@ synth-engine: build/engine/synth.v
 # Each step prints PASS or FAIL with its name. A step whose prerequisite
 # failed prints nothing, and .ci/run counts it as failed.
 TEST_STEPS := bench-tile bench-engine mutants-engine coverage-tile coverage-engine place-tile place-engine route-tile route-engine early-tile early-engine \
-              equiv-tile equiv-engine check-floorplan scan-tile scan-engine xprop random-start survivors slvt bumps abstract pins \
+              equiv-tile equiv-engine check-floorplan scan-tile scan-engine xprop random-start survivors formal slvt bumps abstract pins \
               codebook timing-model
 
 test: $(addprefix test-,$(TEST_STEPS))
@@ -118,6 +118,9 @@ test-random-start:
 test-survivors:
 	$(call step,survivors,$(MAKE) -s check-survivors)
 
+test-formal:
+	$(call step,formal,$(MAKE) -s check-formal)
+
 test-abstract: build/engine/mme_engine.lef build/engine/final.gds
 	$(call step,abstract,$(MAKE) -s check-abstract)
 
@@ -149,7 +152,7 @@ test-check-floorplan: check-floorplan
 # SIGNOFF_FLAGS=--release, which compares the figures with runs/signoff.csv,
 # so a recorded run of the same layout must be committed first.
 SIGNOFF_FLAGS ?= --record
-OWN_CHECKS    := check-floorplan check-scan-tile check-scan-engine check-xprop check-random-start check-survivors \
+OWN_CHECKS    := check-floorplan check-scan-tile check-scan-engine check-xprop check-random-start check-survivors check-formal \
                  check-slvt check-flat check-busplan check-clock check-bcast check-noc check-ir check-bumps \
                  check-codebook check-abstract check-pins check-timing-model check-budgets
 

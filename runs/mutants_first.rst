@@ -386,3 +386,157 @@ branch being the regroup's wait for the sequencer. The bench runs took 64 s
 in all on a machine shared with a sign-off run, against 69 s for the
 unchanged bench on the same machine, so the 40 s that the sign-off bench
 allows was not measured on an idle machine.
+
+8. Formal proofs of survivors 14 and 19
+=======================================
+
+The bound checks of section 6 show that the states which mutants 14 and 19
+need do not arise in the twelve bench runs. ``make check-formal``
+(``scripts/formal_runs.py``) now proves that they cannot arise under any
+stimulus that the interface allows. It runs four SymbiYosys jobs from
+``formal/``, each with a prove task and a cover task, into
+``build/checks/formal``, and passes only when every task ends PASS. A task
+that ends FAIL, UNKNOWN or ERROR, runs out of its 240 s, or leaves no status
+fails the check.
+
+8.1 Jobs
+--------
+
+Each job binds a property module into the smallest part of the RTL that
+carries its step of the argument, and reads the RTL files unchanged. The
+proof front end cannot read the implications of the engine's own
+assertions, so the RTL is read without them and the property modules raise
+their obligations through separate cells. The cover tasks show that the
+states around each property stay reachable under the assumptions.
+
+Every solver step is one rising edge of ``clk``. ``rst_n`` is a free input
+at each edge, which is what the first flop of the RTL's two-flop
+synchronizer can capture from an asynchronous pin, a metastable sample
+resolving to either level. The synchronizer and the ``core_rst`` register
+are the RTL's own. In the control job every register of the ``apb_clk``
+domain is cut to a free value in each ``clk`` cycle, which covers any
+frequency and phase of ``apb_clk``. None of these registers reaches
+``core_rst`` or the batch counter. The other jobs hold only ``clk``
+registers. The SRAM macros return a free word in every cycle, and the
+scatter's clock gates are modelled open, since the registers behind them
+hold result values only.
+
+The jobs and their properties are listed below.
+
+=============  ================================  ===============================================  ============
+Job            Part of the RTL                   Properties                                       Prove engine
+=============  ================================  ===============================================  ============
+core_reset     ``mme_control``                   no core reset of one cycle, and a model of        k-induction
+                                                 mutant 14's counter equal to ``batch_count``
+batch_tracker  ``mme_batch_tracker``             an owed count never meets a completion, a         k-induction
+                                                 model of mutant 19's ``batch_done`` equal to
+                                                 the design's, ``batch_done`` low after a cycle
+                                                 of core reset
+result_half    ``mme_scatter`` and the result    taken beats alternate half 0 and half 1, no       PDR
+               port register, connected as in    half 1 beats taken in consecutive cycles
+               ``mme_engine``
+empty_batch    ``mme_regroup``                   no empty batch ends in consecutive cycles         k-induction
+=============  ================================  ===============================================  ============
+
+Mutant 14 differs only if a core reset of exactly one cycle meets
+``batch_done``, and core_reset proves that no such reset occurs after the
+first core reset of two cycles or more. Mutant 19 differs only if an owed
+count meets a further completion. The batch_tracker job proves that it
+cannot, given that neither kind of completion comes in two consecutive
+cycles, and result_half and empty_batch prove these two facts on the
+modules that drive ``result_tag`` and ``empty_batch``. Every property holds from the cycle
+after the first core reset on, as the engine's own assertions do, because
+a random power-up state can give any pattern before ``rst_n`` reaches the
+core.
+
+8.2 Assumptions
+---------------
+
+The assumptions of the prove tasks are listed below. Each is written in its
+property file with its reason.
+
+=============  ==================================================  ==================================================
+Job            Assumption                                          Reason
+=============  ==================================================  ==================================================
+core_reset     once ``rst_n`` is sampled low, it is sampled low    the minimum reset of 80 ns spans about 108
+               at two ``clk`` edges or more                        ``clk`` cycles (Ettringite-MME interface,
+                                                                   section 11.4)
+core_reset     ``batch_done`` is low in the cycle after a cycle    proved as a property of batch_tracker
+               with ``core_rst`` high
+batch_tracker  no two empty batch ends in consecutive cycles       proved by empty_batch
+batch_tracker  no two half 1 beats taken in consecutive cycles     proved by result_half
+=============  ==================================================  ==================================================
+
+The engine connects the same ``core_rst``, ``batch_done``,
+``empty_batch``, ``result_tag`` and ``result_valid && result_ready`` nets
+between these modules. The sources of the last two assumptions are proved
+with all their inputs free, so the chain has no circular step.
+
+8.3 Results
+-----------
+
+The results of ``make check-formal`` on the frozen RTL of 0f158fb are given
+below, with the time of each task. The whole check took 36.6 s at two tasks at a time, on a
+machine shared with a sign-off run.
+
+=============  ======  ========  ======  ========  ==========================================
+Job            Prove   Time (s)  Cover   Time (s)  Cover reached
+=============  ======  ========  ======  ========  ==========================================
+core_reset     PASS    1.1       PASS    1.4       a later reset meeting ``batch_done``,
+                                                   a count after its release
+batch_tracker  PASS    0.9       PASS    1.0       an owed count, a completion two cycles
+                                                   after it was set
+result_half    PASS    12.8      PASS    32.8      two beats taken back to back through the
+                                                   spare entry, at step 56
+empty_batch    PASS    3.8       PASS    3.9       two empty batch ends three cycles apart
+=============  ======  ========  ======  ========  ==========================================
+
+``FORMAL_PLANT`` plants a fault into a copy of the RTL, which must fail the
+prove task of its job with a counterexample. The two faults of section 6
+were planted for mutants 14 and 19, and one fault for each source job. The
+results are given below.
+
+=============  =============================================  ===============================================
+Plant          Change                                         Result
+=============  =============================================  ===============================================
+core_pulse     ``core_rst`` also rises for one cycle after    core_reset FAIL, no core reset of one cycle
+               ``batch_done``                                 fails at step 5
+owed_sticky    ``done_owed`` set by every final beat and      batch_tracker FAIL, owed count met by a
+               held                                           completion at step 3
+half_repeat    the scatter's half stays 1 after a beat        result_half FAIL, both properties at step 110
+empty_repeat   the regroup stays in ``RECORDS_DONE`` with     empty_batch FAIL at step 4
+               no accepted record
+=============  =============================================  ===============================================
+
+In the core_pulse trace ``core_rst`` is high for two cycles, low for one in
+which ``batch_done`` is high, then high for the single cycle at step 4. The
+report line reads::
+
+    core_reset      prove  FAIL         1.3s  trace core_reset_prove/engine_0/trace.vcd; u_no_single_reset failed at step 5
+
+Three further runs on copies of the property files, which were not kept,
+showed that the properties depend on their assumptions. With ``rst_n``
+allowed low at a single edge, the one-cycle reset fails at step 4, and with
+that property removed the counter model of mutant 14 differs from the
+design at step 5. Without the assumption on half 1 beats, the
+``batch_done`` model of mutant 19 differs from the design. The check
+itself failed on a proof command that leaves no status, and on a time
+limit of 5 s, which stopped result_half as TIMEOUT.
+
+8.4 Open points
+---------------
+
+The proofs show that neither mutant changes the batch counter or anything
+behind it under any legal stimulus, so both are equivalent to the design
+from the first core reset on. The sign-off draw still counts them
+as survivors, since its check cannot see internal states. The following
+points were not proved or not run.
+
+* The four jobs are joined by the argument of section 8.1 and not in one
+  proof. The result path repeats the connections of ``mme_engine`` by
+  hand, so a change of them there is not seen.
+* The engine's own assertions are not read by the jobs.
+* Nothing is claimed from power-up until the first core reset.
+* ``check-formal`` is a test step and an own check of ``make signoff`` from
+  the commit that adds it. The sign-off run signoff-10 of 503024d started
+  before it and does not include it.

@@ -220,3 +220,18 @@ SURVIVOR_PLANT ?=
 check-survivors:
 	python3 scripts/survivor_runs.py --design designs/engine.json --build $(CHECKS) \
 	    --simulator '$(SIM)' $(if $(SURVIVOR_PLANT),--plant $(SURVIVOR_PLANT))
+
+# ------------------------------------------------------------------------------
+# Formal proofs of the surviving mutants
+# ------------------------------------------------------------------------------
+# The states that mutants 14 and 19 need, proved unreachable over all legal
+# stimulus. FORMAL_PLANT names a planted fault (core_pulse, owed_sticky,
+# half_repeat, empty_repeat) for the negative test.
+SBY          ?= sby
+FORMAL_PLANT ?=
+
+.PHONY: check-formal
+
+check-formal:
+	python3 scripts/formal_runs.py --build $(CHECKS)/formal --sby '$(SBY)' \
+	    $(if $(FORMAL_PLANT),--plant $(FORMAL_PLANT))
