@@ -255,3 +255,80 @@ the sign-off configuration have changed since. Later commits change the
 bench, add the survivor check and correct documents, and ``make signoff``
 at such a commit also runs ``check-survivors``, which the release run did
 not.
+
+7. Recorded run of 503024d
+==========================
+
+``make signoff`` ran from a clean clone of 503024d with an empty build
+folder, with ``--record`` (the default), from 22:51 to 03:30 (run
+signoff-10 of the run table). 503024d holds the load and result stations of
+rows 1 and 2 beside their tiles' pins (record "Row station boxes"). The
+tile's sign-off ended at 23:44 and the engine's at 03:14. The clone stood
+where the lock folder is found, so the lock check compared the locked
+limits at both levels. The machine also ran partial sign-off runs and own
+checks of the same layout in another folder during its first two and a half
+hours. The run exited 0. Its verdict lines and own check result lines
+read::
+
+    SIGNOFF PASS tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS engine: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    scan shift: PASS                      (tile)
+    scan shift: PASS                      (engine)
+    four-state: PASS
+    random start: PASS
+    random start check: PASS
+    mutant 17 stopped by an assertion in 12 of 12 runs
+    survivor runs: PASS
+    slvt share: PASS
+    ir tiles: PASS
+    PASS bump points
+    PASS codebook path
+    PASS abstract
+    PASS pin table
+    PASS timing model                     (slow, typical, fast)
+    PASS tile budgets
+    make signoff exit 0 2026-12-25T03:30:11Z
+
+The floorplan, flat timing, bus plan, clock, broadcast and NoC checks print
+a bare PASS line, and all eight passed. The own check reports equal those
+of trial-3 on the same layout, apart from folder names, and the timing
+model check gives 1.46 ps, 1.19 ps and 0.91 ps as the largest difference at
+the slow, typical and fast corners, with no arc moved by the view
+correction. ``make handoff`` built the 23 files of the hand-off set, and
+its manifest names 503024d with uncommitted changes. The only change was
+``runs/signoff.csv``, which the run itself had written with ``--record``.
+
+The engine layout is that of run trial-3 byte for byte (DEF, netlist and
+SPEF), and the tile's DEF, netlist and SPEF equal those of release-2. The
+tile GDS has the same size and differs in 1,410 bytes, the first of them in
+the library's time stamp; the others were not read. The run wrote the engine row of
+``runs/signoff.csv``, committed with this record, and left the tile row
+unchanged. The engine's main figures are listed below against the row it
+replaces, that of the layout of 999cc1d (signoff-9, release-2).
+
+=======================  ================  ================
+Engine figure            999cc1d           503024d
+=======================  ================  ================
+Setup slack, SS          +13.8 ps          +9.7 ps
+Hold slack, FF           +9.8 ps           +9.0 ps
+Shift setup / hold       +109.2 / +9.8 ps  +74.8 / +9.0 ps
+Cell area (spine)        7,648.9 um2       7,819.6 um2
+Wire length              1,283,765 um      1,307,950 um
+Power, TT                848.6 mW          848.7 mW
+IR drop, VDD / VSS       1.07% / 1.70%     1.07% / 1.70%
+Coverage, engine         98.8% / 97.9%     98.8% / 98.0%
+Mutants, all / control   90% / 75%         90% / 75%
+Synthesis cells          26,397            26,397
+=======================  ================  ================
+
+The setup path of the engine is now a north port input (``result_ready``
+into a spare entry of the result port register, +9.7 ps), and the hold path
+a weight data input into its beat register (+9.0 ps). The shift setup is an
+APB read path, timed with the APB clock's input delay. The branch coverage
+rose by one branch with the stalls run of 2135e62, and signoff-10 is the
+first whole run with that bench. The tile's figures equal those of
+release-2 (setup +24.9 ps, hold +9.2 ps, IR 0.63%, 84.7 mW).
+
+``check-formal`` joined the own checks at 716d50d, after this run started,
+and is not among its lines. The release bars have not been run on this
+layout.

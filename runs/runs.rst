@@ -49,6 +49,8 @@ survivor-1  1448294  engine  own check PASS  -       -         -       -        
 trial-1     f948d2b  engine  final GDS       +1.8    0         +11.2   0         0      278,611   views.rst
 trial-2     f797515  engine  ECO, stopped    -71.5   -277.1    +11.4   0         -      278,611   stations.rst
 trial-3     503024d  engine  final GDS       +4.8    0         +10.9   0         0      278,611   stations.rst
+signoff-10  503024d  tile    SIGNOFF PASS    +24.9   0         +9.2    -         0      17,190    make_signoff.rst
+signoff-10  503024d  engine  SIGNOFF PASS    +9.7    0         +9.0    -         0      278,611   make_signoff.rst
 ==========  =======  ======  ==============  ======  ========  ======  ========  =====  ========  ===================
 
 The WNS of noc-1 and route-4 is that of flat timing with the NoC wires
@@ -74,4 +76,5 @@ f797515 with the row 1 and row 2 load and result stations boxed in the
 centre channel beside their pins; its figures are those of ECO round 4, the
 last that reported, before the run was stopped in the router. trial-3 ran
 the station lines that 503024d commits, from the release netlists; its WNS
-and hold are those of its ECO.
+and hold are those of its ECO. signoff-10 is the ``make signoff`` run of
+503024d from a clean clone; it rebuilt the layout of trial-3 byte for byte.
