@@ -54,6 +54,9 @@ two release reports of one tile.
 The registers that bound the segments, and their places, are listed below.
 Stations of the same rank share a place, so each row line and each trunk
 line in the centre channel holds one station of each bus that reaches it.
+The load and result stations of rows 1 and 2 are the exception: they stand
+beside the tile pins they serve, which lie away from the row's centre line
+(Ettringite-MME floorplan, section 3.3).
 
 =============================================  ======  ==============  ===================================
 Registers                                      Copies  *x* (um)        *y* (um)
@@ -65,14 +68,18 @@ Scatter capture register                       1       about 250       about 545
 Reset control (``core_rst``, ``tile_rst_n``)   1       about 150       about 600
 S1, bank write, address and select registers   1       212.5           340
 S2, trunk load and trunk result stations       2       212.5           512 and 168
-S3, row load and row result stations           4       212.5           598, 426, 254 and 82
+S3, load and result stations, rows 0 and 3     2       212.5           598 and 82
+S3, row 1 load station                         1       212.5           about 530 (gap 0-1 box)
+S3, row 1 result station                       1       212.5           365
+S3, row 2 load station                         1       212.5           303.5
+S3, row 2 result station                       1       212.5           about 155 (gap 2-3 box)
 Sequencer issue register and request slice     1       212.5           about 150
 Tile pin registers (S4 and outputs)            8       tile pin strip  row line, within the pin group
 =============================================  ======  ==============  ===================================
 
-Placement holds every station of the table, and the bank write, address
-and enable registers beside S1, to a box on its line (Ettringite-MME
-floorplan, section 3.3). Lines inside the bank block get a box across the
+Placement holds every station of the table to a box on its line
+(Ettringite-MME floorplan, section 3.3). The bank write, address and
+enable registers, planned beside S1, are placed freely (section 7). Lines inside the bank block get a box across the
 centre channel. The trunk and row 0 and row 3 lines, at or beyond the edges
 of the block, get a wider box just outside it, so the trunk stations stand
 about 7 um north of *y* = 512 and about 6 um south of *y* = 168. The port
@@ -253,14 +260,15 @@ Total                                             2,005
 Vertical segments longer than about 200 um are planned on M7 and shorter
 ones on M5. Clock nets stay off M7 and run on M4 to M6. The M7 tracks over
 the spine, between the tile columns, are shared as listed below, from the
-bus plan check on the release layout in release-2.
+bus plan check on the layout of 503024d in signoff-10 (142,743 um and
+15.5% on the release layout in release-2).
 
 ======================================  ======  =====================================
 Owner                                   Tracks  Use
 ======================================  ======  =====================================
 NoC of the chip, every third track      1,018   empty in the engine's layout
 Engine supply straps (VDD, VSS)         680     one track wide, 2 of every 9 tracks
-Engine signals                          1,356   142,743 um of wire, 15.5% of their length
+Engine signals                          1,356   142,416 um of wire, 15.4% of their length
 Total over the spine (x = 107 to 303)   3,054
 ======================================  ======  =====================================
 
@@ -332,67 +340,83 @@ extraction (``shift`` marks the scan nets, which are timed in that mode).
 ==  =====  ===========  =================  =========  =======  =========  ==========
 ID  Paths  Length (um)  Layers used        Repeaters  Planned  M7 shapes  Slack (ps)
 ==  =====  ===========  =================  =========  =======  =========  ==========
-B1  64     212          M2,M3,M4,M5,M6,M7  0 to 9     1        1215       154.8
-B2  37     197          M2,M3,M4,M5,M6,M7  0 to 6     0        18         425.5
-B3  160    199          M2,M3,M4,M5,M6,M7  4 to 8     0        691        399.6
-B4  320    105          M2,M3,M4,M5,M6,M7  1 to 5     0        651        443.8
-B5  640    147          M2,M3,M4,M5,M6,M7  2 to 6     0 or 1   1392       345.2
-L1  274    197          M2,M3,M4,M5,M6,M7  0 to 7     1        744        216.0
-L2  269    174          M2,M3,M4,M5,M6,M7  1 to 5     0        689        525.4
-L3  269    544          M2,M3,M4,M5,M6,M7  7 to 14    1        4462       374.1
-L4  1069   91           M2,M3,M4,M5,M6,M7  1 to 5     0        1437       469.0
-L5  1112   245          M2,M3,M4,M5,M6,M7  2 to 8     0 or 1   4027       327.1
-R1  273    242          M2,M3,M4,M5,M6,M7  1 to 7     0 or 1   710        335.0
-R2  274    180          M2,M3,M4,M5,M6,M7  1 to 5     0        233        482.1
-R3  169    30           M2,M3,M4,M5        0 to 2     0        0          530.2
-R4  136    398          M2,M3,M4,M5,M6,M7  7 to 11    1        1126       374.9
-R5  259    83           M2,M3,M4,M5,M6,M7  0 to 3     0        36         505.5
-R6  10     80           M2,M3,M4,M5,M6,M7  3 to 5     1        45         200.3
-A1  331    184          M2,M3,M4,M5,M6,M7  0 to 6     1        297        434.9
-A2  4096   564          M2,M3,M4,M5,M6,M7  3 to 14    2 to 4   117943     282.9
-Q1  1053   150          M2,M3,M4,M5,M6,M7  0 to 7     2        390        228.6
-Q2  271    175          M2,M3,M4,M5,M6,M7  0 to 9     2        1242       227.3
-Q3  141    61           M2,M3,M4,M5,M6,M7  0 to 5     1        9          268.2
-Q4  108    97           M2,M3,M4,M5,M6,M7  3 to 8     2        273        236.0
-Q5  142    56           M2,M3,M4           0 to 5     2        0          284.0
-Q6  39     143          M2,M3,M4,M5,M6,M7  0 to 5     0        63         209.1
-T1  1      274          M2,M3,M4,M5,M6,M7  8          1        3          446.4
-T2  1317   512          M2,M3,M4,M5,M6,M7  1 to 12    tree     2246       255.0
-E1  8482   695          M2,M3,M4,M5,M6,M7  1023       tree     53         shift
-C1  64     613          M2,M3,M4,M5,M6,M7  1 to 16    2 or 3   96         shift
+B1  64     213          M2,M3,M4,M5,M6,M7  0 to 6     1        913        139.4
+B2  37     215          M2,M3,M4,M5,M6,M7  0 to 6     0        21         435.4
+B3  160    196          M2,M3,M4,M5,M6,M7  4 to 7     0        1064       408.6
+B4  320    110          M2,M3,M4,M5,M6,M7  2 to 6     0        601        428.8
+B5  640    149          M2,M3,M4,M5,M6,M7  2 to 9     0 or 1   1007       310.8
+L1  274    198          M2,M3,M4,M5,M6,M7  1 to 8     1        487        226.6
+L2  269    144          M2,M3,M4,M5,M6,M7  1 to 6     0        783        529.9
+L3  269    519          M2,M3,M4,M5,M6,M7  7 to 15    1        4692       376.1
+L4  1143   174          M2,M3,M4,M5,M6,M7  0 to 8     0        2351       399.3
+L5  1112   171          M2,M3,M4,M5,M6,M7  2 to 7     0 or 1   3209       323.9
+R1  273    158          M2,M3,M4,M5,M6,M7  1 to 5     0 or 1   880        380.9
+R2  287    181          M2,M3,M4,M5,M6,M7  0 to 7     0        265        400.6
+R3  174    26           M2,M3,M4,M5,M6     0 to 2     0        0          538.1
+R4  136    402          M2,M3,M4,M5,M6,M7  8 to 12    1        1941       376.4
+R5  258    94           M2,M3,M4,M5,M6,M7  0 to 3     0        9          494.7
+R6  10     81           M2,M3,M4,M5,M6,M7  2 to 4     1        30         234.3
+A1  315    217          M2,M3,M4,M5,M6,M7  0 to 6     1        393        438.2
+A2  4096   564          M2,M3,M4,M5,M6,M7  3 to 17    2 to 4   82972      243.5
+Q1  1051   152          M2,M3,M4,M5,M6,M7  0 to 8     2        771        268.4
+Q2  289    186          M2,M3,M4,M5,M6,M7  0 to 9     2        2049       262.6
+Q3  135    42           M2,M3,M4,M5        0 to 7     1        0          230.9
+Q4  108    143          M2,M3,M4,M5,M6,M7  1 to 7     2        162        257.1
+Q5  135    55           M2,M3,M4,M5        0 to 6     2        0          252.2
+Q6  38     138          M2,M3,M4,M5,M6,M7  0 to 4     0        9          189.9
+T1  1      307          M2,M3,M4,M5,M6,M7  7          1        21         446.8
+T2  1317   508          M2,M3,M4,M5,M6,M7  1 to 13    tree     9841       251.0
+E1  8482   695          M2,M3,M4,M5,M6,M7  937        tree     48         shift
+C1  64     613          M2,M3,M4,M5,M6,M7  1 to 15    2 or 3   348        shift
 ==  =====  ===========  =================  =========  =======  =========  ==========
 
-The figures are those of the bus plan check's report on the release layout
-in the release run release-2 of the run table (port band and station
-boxes), which leaves all 2,135 reserved M7 tracks empty. Every
-segment meets timing, the tightest being B1 at 155 ps. The port registers
-now stand at their pins, and the stations of the trunk lines and of rows 0
-and 3 in their boxes, so R2 to R5, L2, L4, A1 and the north ports keep to
-the plan or fall below it.
+The figures are those of the bus plan check's report on the layout of
+503024d in the sign-off run signoff-10 of the run table (port band and
+station boxes, the row 1 and row 2 load and result stations beside their
+pins), which leaves all 2,135 reserved M7 tracks empty. Every segment meets
+timing, the tightest being B1 at 139 ps.
 
-Five segments are longer than planned, and the plan is corrected to the
-lengths below. None of them binds: each has over 280 ps of slack.
+Eleven segments are longer than planned by more than a tenth and more than
+20 um, and the plan is corrected to the lengths below. None of them binds:
+each has over 240 ps of slack.
 
 ====  ==============  ==============  ===========================================================
 ID    Planned (um)    Routed (um)     Reason
 ====  ==============  ==============  ===========================================================
-R1    up to 170       242             The row 1 and row 2 result stations are not held: inside
-                                      the bank block the centre channel must keep its room for
-                                      the repeaters of the vertical buses (Ettringite-MME
-                                      floorplan, section 3.3).
-L5    up to 170       245             The same for the row 1 and row 2 load stations.
+B2    about 190       215             The sequencer's step registers are not held. They spread
+                                      from S1 up to the north band (*y* up to 550 um), and the
+                                      release flags stand about 210 um north of S1.
+B3    172             196             The trunk boxes stand just outside the bank block, up to
+                                      20 um beyond their gap lines (Ettringite-MME floorplan,
+                                      section 3.3).
+B4    86              110             The same for the trunk boxes.
+L1    about 170       198             The weight distributor is not held. Its registers spread
+                                      from the weight port band down to the gap 0-1 box.
+L2    about 20        144             The same: the distributor's load registers stand up to
+                                      113 um north of trunk station 0.
+L3    about 362       519             The same: the distributor's load registers stand 75 um
+                                      north of their planned place on average, up to 126 um.
+L4    86              174             The row 2 load station stands beside its tiles' load pins,
+                                      50 um north of the row line and 135 um from trunk station
+                                      1 (section 2).
+R2    86              181             The row 1 result station stands beside its tiles' result
+                                      pins, 61 um south of the row line and 165 um from trunk
+                                      station 0 (section 2).
+R4    about 357       402             The result head stands in the trunk 0 box, north of the
+                                      gap line, and trunk station 1 south of its line.
+R5    about 60        94              The scatter capture register is not held and stands about
+                                      40 um north-east of the result head.
 A2    about 225       564             The bank write, address and enable registers are not held
-                                      beside S1, for the same reason, and the placer keeps them
-                                      near the north band.
-L3    about 362       545             The weight distributor is not held. It stands near the
-                                      weight port band, about 180 um north of its planned
-                                      place.
-R4    about 357       398             The result head stands in the trunk 0 box, 7 um north of
-                                      the gap line, and trunk station 1 about 6 um south of its
-                                      line.
+                                      beside S1, since the centre channel must keep its room
+                                      for the repeaters of the vertical buses; the placer keeps
+                                      them near the north band.
 ====  ==============  ==============  ===========================================================
 
-The sequencer links came out shorter than planned, since the placer drew
+The release layout (run release-2) had R1 at 242 um and L5 at 245 um, with
+the row 1 and row 2 stations placed freely; both now keep to the plan (L5
+at 170.9 um, within a tenth). Earlier revisions of this table listed only
+five corrected segments, and passed over B3, L1, L2, R2 and R5, which were
+as long in the release layout. The sequencer links came out shorter than planned, since the placer drew
 their far ends toward the sequencer. The repeater counts exceed the plan on
 most segments, because the layout's repair also buffers for slew, hold and
 fanout, and A2 carries the hold buffers of the macro inputs.

@@ -237,14 +237,15 @@ The budgets are measured in flat timing of both levels, with the routed
 netlists of the engine and the tile, their extracted parasitics, the
 engine's ``func`` constraints and the SRAM derates of both levels, setup at
 the slow corner and hold at the fast corner. The figures of this section
-come from ``make check-budgets`` on the layout of 999cc1d. On the same
+come from ``make check-budgets`` on the layout of 503024d (sign-off run
+signoff-10 of the run table). On the same
 netlists ``make check-bcast`` finds 5 register stages from the bank read
 data to the lane operand registers in all eight tiles, so the flat timing is
 at the fixed broadcast latency.
 
 Each arrival counts from the mean clock arrival at the registers of its own
-tile (5,131 registers a tile, between 430.7 and 437.4 ps at the slow corner
-and between 312.2 and 318.6 ps at the fast corner). The timer keeps no
+tile (5,131 registers a tile, between 438.3 and 451.8 ps at the slow corner
+and between 317.9 and 330.6 ps at the fast corner). The timer keeps no
 arrival at a hierarchical pin, so the check reads a late arrival at the
 cells that receive the pin's signal and an early arrival at the cell that
 drives it. Either reading bounds the pin from the safe side, and the report
@@ -261,13 +262,13 @@ and for each orientation (MY for ``u_tile_0``, 2, 4 and 6, R0 for
 ==============  ========  ==========  =========  =========  =========  ==========
 Port group      Check     Budget      All (ps)   MY (ps)    R0 (ps)    Margin
 ==============  ========  ==========  =========  =========  =========  ==========
-``bcast_``      SS late   450 ps      411.7      411.7      409.4      38.3 ps
-``load_``       SS late   450 ps      436.0      433.5      436.0      14.0 ps
-``rst_n``       SS late   450 ps      296.8      280.6      296.8      153.2 ps
-``result_``     SS late   300 ps      185.8      185.8      180.5      114.2 ps
-``bcast_``      FF early  0 ps        46.4       52.2       46.4       46.4 ps
-``load_``       FF early  0 ps        46.6       54.7       46.6       46.6 ps
-``rst_n``       FF early  0 ps        56.2       56.2       71.1       56.2 ps
+``bcast_``      SS late   450 ps      434.6      434.6      433.9      15.4 ps
+``load_``       SS late   450 ps      434.7      434.7      424.1      15.3 ps
+``rst_n``       SS late   450 ps      374.3      374.3      352.9      75.7 ps
+``result_``     SS late   300 ps      183.8      180.3      183.8      116.2 ps
+``bcast_``      FF early  0 ps        49.8       49.8       52.1       49.8 ps
+``load_``       FF early  0 ps        45.3       54.3       45.3       45.3 ps
+``rst_n``       FF early  0 ps        54.9       54.9       66.9       54.9 ps
 ==============  ========  ==========  =========  =========  =========  ==========
 
 Every group meets its budget in both orientations. The engine's own timing
@@ -282,28 +283,30 @@ The limit keeps 25 ps in hand, 16 ps because the tile's own run counts the
 driving cell of its clock port in its mean insertion (145.3 ps against
 129.4 ps read from the pin in flat timing) and 9 ps for the tile's own wire
 from a pin to its first cell. With 10 ps in hand the check's worst margin
-was 0.3 ps. The flat timing of the same layout meets setup by +9.9 ps and
+was 0.3 ps. The flat timing of the same layout meets setup by +9.3 ps and
 hold by +9.3 ps (``make check-flat-func``).
 
-The late input arrivals are listed below by row. On the ``bcast_`` and
-``load_`` inputs the two tiles of a row differ by at most 24.4 ps, while the
-rows differ by up to 99.3 ps, so the row and not the orientation sets the
-margin. Rows 1 and 2, beside the bank block, have the least margin on both
-groups, and their load stations are not held to the row line
-(Ettringite-MME floorplan, section 3.3). ``rst_n`` is one wire a tile, and
-its two tiles of row 3 differ by 75.6 ps, with 153.2 ps of margin left at
-the worst.
+The late input arrivals are listed below by row. The repair rounds hold
+each input to its limit and no further, so every input that would have
+arrived later now lies close under it: the ``bcast_`` inputs of six tiles
+and the ``load_`` inputs of rows 1 and 2 arrive within 27 ps of the budget,
+and the least margin is 15.3 ps (``load_data[35]`` of ``u_tile_2``). The
+two tiles of a row differ by at most 40.6 ps (``bcast_`` of row 0), so the
+layout around each station, not the orientation, sets the margin. The load
+and result stations of rows 1 and 2 stand beside their tiles' pins
+(Ettringite-MME floorplan, section 3.3). ``rst_n`` is one wire a tile; its
+latest is ``u_tile_2`` at 374.3 ps, with 75.7 ps of margin.
 
 ===  ===============  ====================  ====================  =================
 Row  Tiles            ``bcast_`` (ps)       ``load_`` (ps)        ``rst_n`` (ps)
 ===  ===============  ====================  ====================  =================
-0    0 (MY), 1 (R0)   382.0, 376.4          356.1, 380.5          275.8, 279.5
-1    2 (MY), 3 (R0)   402.5, 395.4          419.2, 425.4          276.8, 275.7
-2    4 (MY), 5 (R0)   411.7, 409.4          433.5, 436.0          280.6, 279.6
-3    6 (MY), 7 (R0)   342.2, 354.9          336.7, 340.7          221.2, 296.8
+0    0 (MY), 1 (R0)   429.1, 388.5          401.7, 394.1          252.6, 314.8
+1    2 (MY), 3 (R0)   434.4, 433.9          434.7, 423.5          374.3, 319.4
+2    4 (MY), 5 (R0)   434.6, 430.0          426.1, 424.1          302.6, 251.9
+3    6 (MY), 7 (R0)   420.4, 424.6          384.1, 377.7          349.1, 352.9
 ===  ===============  ====================  ====================  =================
 
 Against the estimates of Ettringite-MME specification, section 7.2, which
 left 168 ps at the input pins and 142 ps at the output pins, the layout
-leaves 38.3 ps on the broadcast inputs, 14.0 ps on the loads and 114.2 ps
+leaves 15.4 ps on the broadcast inputs, 15.3 ps on the loads and 116.2 ps
 on the outputs.

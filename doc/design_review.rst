@@ -10,7 +10,7 @@ fix or the reason for none, and the test or run that covers it with its
 result. Testbench runs are named by their ``test`` argument, and the own
 checks by their make target. The testbench and the RTL have not changed
 since 744b55d, where the sign-off bench step passed with all twelve runs
-(run record "First mutant runs", section 4). Run names such as release-2 are
+(run record "First mutant runs", section 4). Run names such as signoff-10 are
 those of the run table.
 
 1. Plan review
@@ -77,7 +77,7 @@ The serious findings of the plan review are listed below.
        least 3 tokens over at least 2 blocks, and the rate of smaller groups
        is specified.
      - ``test=workload`` (lane occupancy 997 per mille against at least
-       990, sign-off run release-2), ``test=groups`` (rate of consecutive
+       990, sign-off run signoff-10), ``test=groups`` (rate of consecutive
        1-token groups). Both pass at 744b55d.
    * - R6
      - A reset of one domain alone corrupted the toggles and handshakes
@@ -106,7 +106,7 @@ The serious findings of the plan review are listed below.
      - serious
      - Each clock gate is also opened by its reset and by ``scan_en``.
      - Four-state simulation (``check-xprop``, reset while idle, no unknown
-       control output): pass in release-2. ``test=reset_core`` (reset in the
+       control output): pass in signoff-10. ``test=reset_core`` (reset in the
        middle of an expert): pass at 744b55d.
    * - R9
      - Stitching by location mixed ``apb_clk`` and ``clk`` flops in one
@@ -115,9 +115,8 @@ The serious findings of the plan review are listed below.
      - One clock domain to a chain.
      - Scan shift simulation through all chains (``check-scan-tile``,
        ``check-scan-engine``): 4 tile and 37 engine chains shifted end to
-       end, pass in release-2 on the release layout. Shift-mode hold at the
-       fast corner in flat timing (``check-flat-shift``): +9.3 ps in
-       release-2.
+       end, pass in signoff-10. Shift-mode hold at the fast corner in flat
+       timing (``check-flat-shift``): +9.3 ps in signoff-10.
    * - R10
      - North port budgets counted from a clock arriving at 0. With about
        400 ps of insertion all outputs missed by about 120 ps.
@@ -127,9 +126,9 @@ The serious findings of the plan review are listed below.
        publish the insertion delay. An early clock branch for the port
        registers was rejected, because it breaks the port register skew
        rule.
-     - Engine sign-off timing in ``func``: setup +13.8 ps at SS and hold
-       +9.8 ps at FF (release-2). Port registers within 6.4 ps of the mean
-       (``check-clock``, release-2). Insertion delay published in
+     - Engine sign-off timing in ``func``: setup +9.7 ps at SS and hold
+       +9.0 ps at FF (signoff-10). Port registers within 5.6 ps of the mean
+       (``check-clock``, signoff-10). Insertion delay published in
        Ettringite-MME integration notes, section 5.
    * - R11
      - The floorplan did not close. Four rows of 155 um and three channels
@@ -141,7 +140,7 @@ The serious findings of the plan review are listed below.
      - Placement of the engine with the floorplan check
        (``check-floorplan``: utilization, channels, macro orientation, pin
        sides): pass at adf89da, 69.8% of the core against at most 75%, and
-       again in release-2.
+       again in signoff-10.
    * - R12
      - The SRAM models of the kit OR a write into the old word and drive X
        after a cycle without a read, so a reloaded codebook read 0x78787878
@@ -151,7 +150,7 @@ The serious findings of the plan review are listed below.
        used only in the cycle after its read.
      - ``test=reload``: a codebook and a list reloaded with other data,
        pass at 744b55d. Gate-level runs with the own models (sign-off
-       ``gatesim``): pass in release-2.
+       ``gatesim``): pass in signoff-10.
    * - R13
      - A partial sum chosen by cycle parity makes the result depend on
        stalls. Sums 2^18, 2^-6, -2^18, 2^-6 gave 2^-5 without a bubble and
@@ -203,19 +202,19 @@ The minor findings are listed below.
      - minor
      - Included in the cell estimates. Hold at the fast corner is watched.
      - Flat timing, hold at the fast corner (``check-flat``): +9.3 ps in
-       release-2.
+       signoff-10.
    * - m6
      - The hop from S4 to S5 inside the tile can reach 190 um.
      - minor
      - Hop lengths corrected in the broadcast plan.
-     - Tile sign-off timing: setup +24.9 ps at SS (release-2). Flat timing
-       (``check-flat``): setup +9.9 ps at SS in release-2.
+     - Tile sign-off timing: setup +24.9 ps at SS (signoff-10). Flat timing
+       (``check-flat``): setup +9.3 ps at SS in signoff-10.
    * - m7
      - The two-stage accumulate is frozen by the bit-exact order.
      - minor
      - The lane is trial-synthesized before the model is frozen.
      - Tile placement timing: +17.7 ps at SS (place-1). Tile sign-off
-       timing: +24.9 ps (release-2).
+       timing: +24.9 ps (signoff-10).
 
 2. Second review
 ================
@@ -251,9 +250,9 @@ The findings of the second review are listed below.
      - ``test=reset_core``, ``test=reset_apb``, ``test=reset_both``: pass
        at 744b55d. Random start check (``check-random-start``): power-on,
        core, APB and both resets from eight random start states, pass in
-       release-2. Four-state simulation: pass in release-2. Flat timing of
-       the reset paths (``check-flat``): +9.9 ps setup, +9.3 ps hold in
-       release-2.
+       signoff-10. Four-state simulation: pass in signoff-10. Flat timing of
+       the reset paths (``check-flat``): +9.3 ps setup, +9.3 ps hold in
+       signoff-10.
    * - F3
      - The NoC wires on the reserved M7 tracks are absent when the engine is
        timed, so the coupling and load they add to the neighbouring engine
@@ -263,8 +262,8 @@ The findings of the second review are listed below.
        the engine add a stand-in wire on every reserved track, so the
        timing views carry the NoC's load, and the ECO repairs setup with
        the couplings to them doubled and hold with them left out.
-     - NoC coupling check (``check-noc``, release-2): grounded wires
-       (+9.9 ps SS setup), the Miller 2 setup bound (+3.0 ps) and the
+     - NoC coupling check (``check-noc``, signoff-10): grounded wires
+       (+9.3 ps SS setup), the Miller 2 setup bound (+4.8 ps) and the
        Miller 0 hold bound (+9.3 ps FF) meet timing, once the port
        registers stand at their pins. Pass.
    * - F4

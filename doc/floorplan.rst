@@ -147,8 +147,8 @@ head over the same distance.
 ------------
 
 The broadcast stations and their estimated positions are listed below. The
-row stations of rows 0 to 3 sit on the centre lines of their rows (*y* = 598,
-426, 254 and 82).
+broadcast stations of rows 0 to 3 sit on the centre lines of their rows
+(*y* = 598, 426, 254 and 82).
 
 ========================  ======  =============  ===================  ====================
 Station                   Copies  *x* (um)       *y* (um)             Hop after it
@@ -158,38 +158,50 @@ S2 trunk station          2       212.5          512 and 168          86 um to e
 S3 row station            4       212.5          598, 426, 254, 82    97.5 um to the pins
 ========================  ======  =============  ===================  ====================
 
+The load and result stations of rows 0 and 3 share their row's line. Those
+of rows 1 and 2 stand beside the pin groups they serve, since a tile's load
+pins lie 102 to 159 um and its result pins 4 to 37 um above its south
+edge, away from the row's centre line at 81 um. The row 1 load pins face
+the block's north edge and the row 2 result pins its south edge, so those
+two stations join the trunk stations on the gap lines. The row 2 load and
+row 1 result stations stand in the centre channel on the middle of their
+pin group (*y* = 303.5 and 364.9 um), clear of the broadcast boxes.
+
 Placement holds the registers of each station line to a box. Inside the
 bank block a box spans the centre channel (17.8 um between the macro
 halos). The trunk lines and the row 0 and row 3 lines lie at or beyond the
 north and south edges of the block, and their boxes are 54 um wide and stand
-just outside it, so the trunk stations sit about 7 um north of the gap line
-at *y* = 512 and about 6 um south of the one at *y* = 168. A box is as tall
-as its registers need at a density of 0.3, and at least 8.64 um. The lines
-and their boxes are listed below.
+just outside it, so the trunk stations sit north of the gap line at
+*y* = 512 and south of the one at *y* = 168. A box is as tall as its
+registers need at a density of 0.3, and at least 8.64 um. The lines and
+their boxes are listed below, from north to south.
 
-========  ===============================================  =====  ==============
-Line      Registers held                                   Cells  Box (um)
-========  ===============================================  =====  ==============
-gap_0_1   S2 of trunk 0 (broadcast, load, result),         760    54.00 x 17.28
-          result head
-row_0     S3 of row 0 (broadcast, load, result)            417    54.00 x 9.72
-row_1     S3 broadcast station of row 1                    80     17.84 x 8.64
-head      S1 broadcast head                                80     17.84 x 8.64
-row_2     S3 broadcast station of row 2                    80     17.84 x 8.64
-gap_2_3   S2 of trunk 1 (broadcast, load, result)          486    54.00 x 11.34
-row_3     S3 of row 3 (broadcast, load, result)            416    54.00 x 9.72
-========  ===============================================  =====  ==============
+=============  ===============================================  =====  ==============
+Line           Registers held                                   Cells  Box (um)
+=============  ===============================================  =====  ==============
+row_0          S3 of row 0 (broadcast, load, result)            417    54.00 x 9.72
+gap_0_1        S2 of trunk 0 (broadcast, load, result),         1,028  54.00 x 23.22
+               result head, load station of row 1
+row_1          S3 broadcast station of row 1                    80     17.84 x 8.64
+pins_1_result  S3 result station of row 1                       68     17.84 x 8.64
+head           S1 broadcast head                                80     17.84 x 8.64
+pins_2_load    S3 load station of row 2                         268    17.84 x 18.36
+row_2          S3 broadcast station of row 2                    80     17.84 x 8.64
+gap_2_3        S2 of trunk 1 (broadcast, load, result),         554    54.00 x 12.96
+               result station of row 2
+row_3          S3 of row 3 (broadcast, load, result)            416    54.00 x 9.72
+=============  ===============================================  =====  ==============
 
-Inside the block only the broadcast stations are held. The centre channel is
-the only room there for the repeaters of the vertical buses (the weight
-trunk to trunk 1, the activation feed and the result returns), and in trials
-that also held the row 1 and row 2 load and result stations and the bank
-write registers in the channel, the repeaters piled up at the boxes' edges
-and the ECO's reroute left 24 to 434 violations there. The row 1 and row 2
-load and result stations and the write registers are therefore placed
-freely (Ettringite-MME bus plan, section 7). A soft blockage 3 um wide keeps
-global placement off the clock trunk's line down the middle of the channel,
-where the trunk's stages stand.
+The centre channel is the only room inside the block for the repeaters of
+the vertical buses (the weight trunk to trunk 1, the activation feed and
+the result returns). In trials that held the row 1 and row 2 load and
+result stations and the bank write registers on the row lines, the
+repeaters piled up at the boxes' edges and the ECO's reroute left 24 to 434
+violations there, and with all four stations in the channel beside their
+pins the ECO did not converge (record "Row station boxes", section 2). The
+bank write registers are placed freely (Ettringite-MME bus plan, section
+7). A soft blockage 3 um wide keeps global placement off the clock trunk's
+line down the middle of the channel, where the trunk's stages stand.
 
 3.4 Ports
 ---------
