@@ -15,7 +15,6 @@ module mme_act_bank (
   input  logic [4:0]   fill_count_0,
   input  logic [4:0]   fill_count_1,
   input  logic [1:0]   fill_count_known,
-  input  logic [1:0]   fill_last_of_batch,
   input  logic         fill_row_requested,
   output logic         fill_row_done,
   output logic         fill_row_bank,
@@ -57,9 +56,10 @@ module mme_act_bank (
   assign fill_known     = fill_count_known[fill_bank];
   assign fill_slot_last = fill_known && ({1'b0, fill_slot} == fill_count - 5'd1);
 
-  // After the last row of a group the fill moves to the other bank, or to
-  // bank 0 at the end of a batch. A group whose length is not yet known is
-  // still being requested, so its next row is its own.
+  // After the last row of a group the fill moves to the other bank, also
+  // across batches. A group whose length is not yet known is still being
+  // requested, so its next row is its own. A row is owed from the cycle
+  // after its request transfers at the gather port.
   always_ff @(posedge clk) begin
     if (core_rst) begin
       fill_bank     <= 1'b0;
@@ -76,7 +76,7 @@ module mme_act_bank (
         if (fill_row_end) begin
           fill_row_bank <= fill_bank;
           if (fill_slot_last) begin
-            fill_bank <= !fill_bank && !fill_last_of_batch[fill_bank];
+            fill_bank <= !fill_bank;
             fill_slot <= 4'd0;
           end else begin
             fill_slot <= fill_slot + 4'd1;

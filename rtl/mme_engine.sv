@@ -190,6 +190,39 @@ module mme_engine (
 
   assign gather_data = {gather_word[25:24], 6'd0, gather_word[23:0]};
 
+  // A request is issued when it transfers at the pins. Its answer can start
+  // in the next cycle, and the beat registers delay it by one more, so the
+  // weight distributor and the activation fill count it from this register.
+  logic         gather_sent;
+  logic [1:0]   gather_sent_kind;
+  logic [5:0]   gather_sent_expert;
+  logic [7:0]   gather_sent_block;
+  logic         weight_request_push;
+  logic         weight_request_kind;
+  logic [5:0]   weight_request_expert;
+  logic [7:0]   weight_request_block;
+  logic         fill_row_requested;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      gather_sent <= 1'b0;
+    end else begin
+      gather_sent <= gather_valid && gather_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    gather_sent_kind   <= gather_word[25:24];
+    gather_sent_expert <= gather_word[13:8];
+    gather_sent_block  <= gather_word[21:14];
+  end
+
+  assign weight_request_push   = gather_sent && (gather_sent_kind != 2'd0);
+  assign weight_request_kind   = gather_sent_kind[1];
+  assign weight_request_expert = gather_sent_expert;
+  assign weight_request_block  = gather_sent_block;
+  assign fill_row_requested    = gather_sent && (gather_sent_kind == 2'd0);
+
   logic         scatter_valid;
   logic         scatter_ready;
   logic [255:0] scatter_data;
@@ -253,11 +286,6 @@ module mme_engine (
   // Sequencer
   // ==========================================================================
 
-  logic         weight_request_push;
-  logic         weight_request_kind;
-  logic [5:0]   weight_request_expert;
-  logic [7:0]   weight_request_block;
-  logic         weight_request_half;
   logic         weight_complete;
   logic         weight_complete_kind;
   logic         weight_complete_half;
@@ -267,8 +295,6 @@ module mme_engine (
   logic [4:0]   fill_count_0;
   logic [4:0]   fill_count_1;
   logic [1:0]   fill_count_known;
-  logic [1:0]   fill_last_of_batch;
-  logic         fill_row_requested;
   logic         fill_row_done;
   logic         fill_row_bank;
 
@@ -322,11 +348,6 @@ module mme_engine (
     .gather_valid          (request_valid),
     .gather_ready          (request_ready),
     .gather_word           (request_data),
-    .weight_request_push   (weight_request_push),
-    .weight_request_kind   (weight_request_kind),
-    .weight_request_expert (weight_request_expert),
-    .weight_request_block  (weight_request_block),
-    .weight_request_half   (weight_request_half),
     .weight_complete       (weight_complete),
     .weight_complete_kind  (weight_complete_kind),
     .weight_complete_half  (weight_complete_half),
@@ -335,8 +356,6 @@ module mme_engine (
     .fill_count_0          (fill_count_0),
     .fill_count_1          (fill_count_1),
     .fill_count_known      (fill_count_known),
-    .fill_last_of_batch    (fill_last_of_batch),
-    .fill_row_requested    (fill_row_requested),
     .fill_row_done         (fill_row_done),
     .fill_row_bank         (fill_row_bank),
     .step_valid            (step_valid),
@@ -399,7 +418,6 @@ module mme_engine (
     .fill_count_0       (fill_count_0),
     .fill_count_1       (fill_count_1),
     .fill_count_known   (fill_count_known),
-    .fill_last_of_batch (fill_last_of_batch),
     .fill_row_requested (fill_row_requested),
     .fill_row_done      (fill_row_done),
     .fill_row_bank      (fill_row_bank),
@@ -531,7 +549,6 @@ module mme_engine (
     .request_kind   (weight_request_kind),
     .request_expert (weight_request_expert),
     .request_block  (weight_request_block),
-    .request_half   (weight_request_half),
     .complete       (weight_complete),
     .complete_kind  (weight_complete_kind),
     .complete_half  (weight_complete_half),

@@ -273,7 +273,8 @@ module mme_regroup (
 
   // Entry p is held back until entry p+1 is read, which tells whether p
   // ends its expert. The last entry of a batch leaves from the holding
-  // register after the lists are already free for the next batch.
+  // register after the lists are already free for the next batch, so the
+  // next batch takes its block count only once that entry has left.
   logic [9:0]   stream_index;
   logic [7:0]   stream_blocks_m1;
   logic         entry_slot;
@@ -297,7 +298,7 @@ module mme_regroup (
   assign entry_gate   = list_rdata[entry_slot][21:6];
 
   always_ff @(posedge clk) begin
-    if (state == STREAM_START) begin
+    if ((state == STREAM_START) && !held_valid) begin
       stream_index     <= 10'd0;
       stream_blocks_m1 <= blocks_m1_applied;
     end else if (state == STREAM_CAPTURE) begin

@@ -24,12 +24,7 @@ module mme_sequencer (
   input  logic        gather_ready,
   output logic [25:0] gather_word,
 
-  // weight requests toward the distributor
-  output logic        weight_request_push,
-  output logic        weight_request_kind,
-  output logic [5:0]  weight_request_expert,
-  output logic [7:0]  weight_request_block,
-  output logic        weight_request_half,
+  // weight loads from the distributor
   input  logic        weight_complete,
   input  logic        weight_complete_kind,
   input  logic        weight_complete_half,
@@ -40,8 +35,6 @@ module mme_sequencer (
   output logic [4:0]  fill_count_0,
   output logic [4:0]  fill_count_1,
   output logic [1:0]  fill_count_known,
-  output logic [1:0]  fill_last_of_batch,
-  output logic        fill_row_requested,
   input  logic        fill_row_done,
   input  logic        fill_row_bank,
 
@@ -168,7 +161,6 @@ module mme_sequencer (
   assign fill_count_0       = group_count[0];
   assign fill_count_1       = group_count[1];
   assign fill_count_known   = group_complete;
-  assign fill_last_of_batch = group_last_of_batch;
 
   // Group members by pair
   logic         compute_bank;
@@ -206,8 +198,9 @@ module mme_sequencer (
 
   // After the prologue T(0), K(0), C(0,0), the first step of block b of
   // group g requests T(g+1) when b = 0, then C(g,b+1) or C(g+1,0), then
-  // K(g+1) when b = 0 and the expert changes. Group g of a batch fills bank
-  // g mod 2, so every prologue starts at bank 0.
+  // K(g+1) when b = 0 and the expert changes. Groups take the two banks in
+  // turn from the core reset on, across batches, so a batch's first group
+  // fills while the last group of the batch before is read.
   logic         prologue;
   logic         event_valid;
   logic         event_bank;
@@ -280,8 +273,7 @@ module mme_sequencer (
   end
 
   // A local slice keeps the program logic off the long wires to the north
-  // port. The distributor learns of a weight request a cycle later, still
-  // ahead of the request's own arrival at the pin.
+  // port
   mme_skid #(.WIDTH(26)) u_request_slice (
     .clk       (clk),
     .rst       (core_rst),
@@ -292,21 +284,6 @@ module mme_sequencer (
     .out_ready (gather_ready),
     .out_data  (gather_word)
   );
-
-  always_ff @(posedge clk) begin
-    if (core_rst) begin
-      weight_request_push <= 1'b0;
-    end else begin
-      weight_request_push <= codes_fire || book_fire;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    weight_request_kind   <= codes_fire;
-    weight_request_expert <= request_word[13:8];
-    weight_request_block  <= request_word[21:14];
-    weight_request_half   <= codes_fire ? code_request : book_request;
-  end
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
@@ -324,12 +301,11 @@ module mme_sequencer (
           if (core_run && sort_valid && !track_full) begin
             prologue         <= 1'b1;
             batch_requested  <= 1'b0;
-            bank_request     <= 1'b0;
             item_codes       <= 1'b1;
-            item_codes_bank  <= 1'b0;
+            item_codes_bank  <= bank_request;
             item_codes_block <= 8'd0;
             item_book        <= 1'b1;
-            item_book_bank   <= 1'b0;
+            item_book_bank   <= bank_request;
             program_state    <= PROGRAM_TOKENS_WAIT;
           end
         end
@@ -419,11 +395,9 @@ module mme_sequencer (
   // Final beat of the batch, less its half
   always_ff @(posedge clk) begin
     if (core_rst) begin
-      track_push         <= 1'b0;
-      fill_row_requested <= 1'b0;
+      track_push <= 1'b0;
     end else begin
-      track_push         <= member_write && sort_last_of_batch;
-      fill_row_requested <= member_write;
+      track_push <= member_write && sort_last_of_batch;
     end
   end
 
@@ -620,7 +594,7 @@ module mme_sequencer (
             pair <= 3'd0;
             if (block_last) begin
               block         <= 8'd0;
-              compute_bank  <= !compute_bank && !current_last_of_batch;
+              compute_bank  <= !compute_bank;
               compute_state <= COMPUTE_GROUP;
             end else begin
               block         <= block + 8'd1;

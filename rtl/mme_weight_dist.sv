@@ -14,12 +14,11 @@ module mme_weight_dist (
   input  logic [7:0]   beat_block,
   input  logic [1:0]   beat_epoch,
 
-  // outstanding weight requests, in gather order
+  // weight requests as they transfer at the gather port
   input  logic         request_push,
   input  logic         request_kind,
   input  logic [5:0]   request_expert,
   input  logic [7:0]   request_block,
-  input  logic         request_half,
   output logic         complete,
   output logic         complete_kind,
   output logic         complete_half,
@@ -42,7 +41,9 @@ module mme_weight_dist (
   // ==========================================================================
 
   // Four entries cover both code halves and both codebook halves, since a
-  // request is only made for a free half.
+  // request is only made for a free half. A request is outstanding from the
+  // cycle after it transfers at the gather port, so a beat that comes while
+  // it waits there is dropped and flagged.
   logic [15:0]  queue [4];
   logic [1:0]   queue_head;
   logic [1:0]   queue_tail;
@@ -74,6 +75,27 @@ module mme_weight_dist (
         queue_head <= queue_head + 2'd1;
       end
       queue_count <= queue_count + {2'd0, request_push} - {2'd0, queue_pop};
+    end
+  end
+
+  // The sequencer gives code and codebook requests their halves in turn,
+  // and requests transfer in that order.
+  logic         code_half;
+  logic         book_half;
+  logic         request_half;
+
+  assign request_half = request_kind ? code_half : book_half;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      code_half <= 1'b0;
+      book_half <= 1'b0;
+    end else if (request_push) begin
+      if (request_kind) begin
+        code_half <= !code_half;
+      end else begin
+        book_half <= !book_half;
+      end
     end
   end
 
