@@ -71,13 +71,13 @@
       "+test=regroup",
       "+test=groups",
       "+test=weights",
-      "+test=reload",
+      "+test=reload,special",
       "+test=stalls",
-      "+test=special",
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_both",
-      "+test=apb"
+      "+test=apb",
+      "+test=nb_change,bank_order,stray_beat"
     ]
   },
   "spec": "doc/spec.rst",

@@ -73,6 +73,12 @@ module mme_tb;
   localparam int PORT_WEIGHT = 3;
   localparam int PORT_RESULT = 4;
 
+  // generators of answer delays, stray beats and test timing
+  localparam int DRAW_ANSWER = 5;
+  localparam int DRAW_STRAY  = 6;
+  localparam int DRAW_TIMING = 7;
+  localparam int GENERATORS  = 8;
+
   // ==========================================================================
   // Pending gather request
   // ==========================================================================
@@ -84,6 +90,7 @@ module mme_tb;
     logic [1:0]  epoch;
     logic [31:0] seed;
     logic [7:0]  flavor;
+    longint      due;
   } request_t;
 
   // ==========================================================================
@@ -363,6 +370,7 @@ module mme_tb;
   // ==========================================================================
   // Run state
   // ==========================================================================
+  string  run_tests;
   string  test_name;
   int     run_seed;
   longint cycle         = 0;
@@ -384,18 +392,33 @@ module mme_tb;
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("BENCH FAIL %0d mismatches in test=%s", error_count, test_name);
+      $display("BENCH FAIL %0d mismatches in test=%s", error_count, run_tests);
     end
     $finish;
   endtask
 
   // Separate generator per port keeps the traffic of one port independent
   // of how often the others draw.
-  logic [31:0] random_state [5];
+  logic [31:0] random_state [GENERATORS];
 
   function automatic logic chance(int port, int percent);
     random_state[port] = mix32(random_state[port] + 32'h9E37_79B9);
     return int'(random_state[port] % 32'd100) < percent;
+  endfunction
+
+  // A number from 0 to span - 1
+  function automatic int draw(int generator, int span);
+    random_state[generator] = mix32(random_state[generator] + 32'h9E37_79B9);
+    return int'(random_state[generator] % 32'(span));
+  endfunction
+
+  function automatic logic [255:0] random_beat(int generator);
+    logic [255:0] data;
+    for (int w = 0; w < 8; w++) begin
+      random_state[generator] = mix32(random_state[generator] + 32'h9E37_79B9);
+      data[32*w +: 32] = random_state[generator];
+    end
+    return data;
   endfunction
 
   // port behaviour
@@ -417,6 +440,26 @@ module mme_tb;
   logic inject_enable  = 1'b0;
   int   inject_request = 0;
   int   inject_beat    = 0;
+
+  // gather port held not ready
+  logic gather_hold = 1'b0;
+
+  // Timed answers: the first beat of a request is offered a gap of
+  // answer_gap_min to answer_gap_max cycles after the request transfers and
+  // transfers one cycle later, and the rest follow one a cycle, each answer
+  // after the one before it on its port. Without timing a request is
+  // answered as soon as its port is free.
+  logic   answer_timed   = 1'b0;
+  int     answer_gap_min = 0;
+  int     answer_gap_max = 0;
+  longint memory_clock   = 0;
+
+  // single beats of the current epoch that answer no request
+  logic stray_act_owed    = 1'b0;
+  logic stray_weight_owed = 1'b0;
+  logic act_stray_on      = 1'b0;
+  logic weight_stray_on   = 1'b0;
+  int   strays_sent       = 0;
 
   // ==========================================================================
   // Vectors
@@ -551,6 +594,9 @@ module mme_tb;
       request.epoch  = gather_data[23:22];
       request.seed   = data_seed;
       request.flavor = data_flavor;
+      request.due    = answer_timed ? memory_clock + longint'(answer_gap_min)
+                                      + longint'(draw(DRAW_ANSWER, answer_gap_max - answer_gap_min + 1))
+                                    : 64'sd0;
       if (request.kind == KIND_TOKEN) begin
         act_queue.push_back(request);
       end else begin
@@ -559,7 +605,12 @@ module mme_tb;
       gather_index++;
       last_activity = cycle;
     end
-    gather_ready <= !chance(PORT_GATHER, gather_stall_percent);
+    gather_ready <= !chance(PORT_GATHER, gather_stall_percent) && !gather_hold;
+  end
+
+  // read at a rising edge, it gives the count before that edge in every block
+  always @(posedge clk) begin
+    memory_clock <= memory_clock + 1;
   end
 
   // ==========================================================================
@@ -569,18 +620,31 @@ module mme_tb;
     if (flush_owed) begin
       act_queue.delete();
       act_beat_index = 0;
+      act_stray_on   = 1'b0;
       act_valid <= 1'b0;
     end else begin
       if (act_valid && act_ready) begin
-        act_beat_index++;
-        if (act_beat_index == ACT_BEATS) begin
-          void'(act_queue.pop_front());
-          act_beat_index = 0;
+        if (act_stray_on) begin
+          act_stray_on = 1'b0;
+          strays_sent++;
+        end else begin
+          act_beat_index++;
+          if (act_beat_index == ACT_BEATS) begin
+            void'(act_queue.pop_front());
+            act_beat_index = 0;
+          end
         end
         last_activity = cycle;
       end
       if (!act_valid || act_ready) begin
-        if (act_queue.size() > 0 && !chance(PORT_ACT, act_gap_percent)) begin
+        if (stray_act_owed) begin
+          stray_act_owed = 1'b0;
+          act_stray_on   = 1'b1;
+          act_valid <= 1'b1;
+          act_data  <= random_beat(DRAW_STRAY);
+          act_epoch <= epoch_expected;
+        end else if (act_queue.size() > 0 && (act_beat_index != 0 || memory_clock >= act_queue[0].due)
+                     && !chance(PORT_ACT, act_gap_percent)) begin
           act_valid <= 1'b1;
           act_data  <= act_beat(act_queue[0].seed, act_queue[0].flavor, act_queue[0].token, act_beat_index);
           act_epoch <= act_queue[0].epoch;
@@ -600,19 +664,35 @@ module mme_tb;
     if (flush_owed) begin
       weight_queue.delete();
       weight_beat_index = 0;
+      weight_stray_on   = 1'b0;
       weight_valid <= 1'b0;
     end else begin
       if (weight_valid && weight_ready) begin
-        weight_beat_index++;
-        if (weight_beat_index == WEIGHT_BEATS) begin
-          void'(weight_queue.pop_front());
-          weight_beat_index = 0;
-          weight_request_count++;
+        if (weight_stray_on) begin
+          weight_stray_on = 1'b0;
+          strays_sent++;
+        end else begin
+          weight_beat_index++;
+          if (weight_beat_index == WEIGHT_BEATS) begin
+            void'(weight_queue.pop_front());
+            weight_beat_index = 0;
+            weight_request_count++;
+          end
         end
         last_activity = cycle;
       end
       if (!weight_valid || weight_ready) begin
-        if (weight_queue.size() > 0 && !chance(PORT_WEIGHT, weight_gap_percent)) begin
+        if (stray_weight_owed) begin
+          stray_weight_owed = 1'b0;
+          weight_stray_on   = 1'b1;
+          weight_valid  <= 1'b1;
+          weight_kind   <= 1'(draw(DRAW_STRAY, 2));
+          weight_expert <= 6'(draw(DRAW_STRAY, 64));
+          weight_block  <= 8'(draw(DRAW_STRAY, 256));
+          weight_epoch  <= epoch_expected;
+          weight_data   <= random_beat(DRAW_STRAY);
+        end else if (weight_queue.size() > 0 && (weight_beat_index != 0 || memory_clock >= weight_queue[0].due)
+                     && !chance(PORT_WEIGHT, weight_gap_percent)) begin
           head    = weight_queue[0];
           corrupt = inject_enable && weight_request_count == inject_request
                     && weight_beat_index == inject_beat;
@@ -1079,21 +1159,45 @@ module mme_tb;
   // ==========================================================================
   // Runs
   // ==========================================================================
-  // Only rows whose results leave after those of the first row count.
-  task automatic run_workload();
-    longint cycles;
-    longint rows;
-    longint tokens;
-    run_batch(0, 1'b0);
-    cycles = last_result_cycle - first_result_cycle;
-    rows   = longint'(batch_rows(0)) - 1;
-    tokens = longint'(batch_results(0)) / 2 - 2;
-    $display("FIGURE lane_occupancy_permille %0d", 1000 * STEPS * rows / cycles);
-    $display("FIGURE macs_per_cycle %0d", MACS_PER_TOKEN_BLOCK * tokens / cycles);
-    if (1000 * STEPS * rows < longint'(MIN_OCCUPANCY) * cycles) begin
-      fail($sformatf("lane occupancy %0d per mille, at least %0d required",
-                     1000 * STEPS * rows / cycles, MIN_OCCUPANCY));
+  // Lane occupancy and MACs per cycle over the result beats of batches
+  // first to last, as specification section 5.3 measures them: only rows
+  // whose results leave after those of the first row count, over the cycles
+  // from the first result beat to the last.
+  longint rate_cycles;
+  longint rate_rows;
+  longint rate_tokens;
+
+  task automatic measure_rate(input int first, input int last);
+    rate_cycles = last_result_cycle - first_result_cycle;
+    rate_rows   = -1;
+    rate_tokens = -2;
+    for (int b = first; b <= last; b++) begin
+      rate_rows   += longint'(batch_rows(b));
+      rate_tokens += longint'(batch_results(b)) / 2;
     end
+  endtask
+
+  function automatic longint occupancy_permille();
+    return 1000 * STEPS * rate_rows / rate_cycles;
+  endfunction
+
+  function automatic longint rate_macs();
+    return MACS_PER_TOKEN_BLOCK * rate_tokens / rate_cycles;
+  endfunction
+
+  task automatic check_occupancy();
+    if (1000 * STEPS * rate_rows < longint'(MIN_OCCUPANCY) * rate_cycles) begin
+      fail($sformatf("lane occupancy %0d per mille, at least %0d required",
+                     occupancy_permille(), MIN_OCCUPANCY));
+    end
+  endtask
+
+  task automatic run_workload();
+    run_batch(0, 1'b0);
+    measure_rate(0, 0);
+    $display("FIGURE lane_occupancy_permille %0d", occupancy_permille());
+    $display("FIGURE macs_per_cycle %0d", rate_macs());
+    check_occupancy();
   endtask
 
   task automatic run_backpressure();
@@ -1299,6 +1403,179 @@ module mme_tb;
       fail($sformatf("group after the one-token group starts %0d cycles after it, bound %0d",
                      next_group - single_block0, group_bound));
     end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Batches offered while others run
+  // --------------------------------------------------------------------------
+  // Every request is answered with the memory of the batch that
+  // offer_batch set up, so the batches that offer_next adds to it must have
+  // the same memory contents.
+  task automatic check_same_memory(input int first, input int last);
+    for (int b = first + 1; b <= last; b++) begin
+      if (batch_seed(b) != batch_seed(first) || batch_flavor(b) != batch_flavor(first)) begin
+        fail($sformatf("batch %0d has other memory contents than batch %0d", b, first));
+      end
+    end
+  endtask
+
+  // Batch b's records, requests and results follow those of the batches
+  // already offered, which may still be running
+  task automatic offer_next(input int b);
+    @(negedge clk);
+    if (route_stop != route_offset[b]) begin
+      fail($sformatf("batch %0d offered after %0d records, expected %0d", b, route_stop, route_offset[b]));
+    end
+    gather_end    = gather_offset[b] + batch_gathers(b);
+    result_end    = result_offset[b] + batch_results(b);
+    route_stop    = route_offset[b] + batch_records(b);
+    last_activity = cycle;
+  endtask
+
+  // Batches without errors, all of whose beats have been seen
+  task automatic finish_batches(input int count);
+    batches_done += count;
+    settle_status();
+    expect_status(32'd1 << STATUS_BUSY, 32'd0);
+    check_errors(1'b0, 1'b0, 1'b0);
+    check_batches(batches_done);
+  endtask
+
+  task automatic write_blocks(input logic [7:0] blocks_m1);
+    logic [31:0] value;
+    value = {16'd0, blocks_m1, 7'd0, 1'b1};
+    expect_write(ADDR_CTRL, value, 1'b0);
+    ctrl_value = value;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // NB changed while a batch is open
+  // --------------------------------------------------------------------------
+  // Batch A opens with one NB. Once its last record has transferred, CTRL
+  // is written with the NB of batch B, which is offered 14 apb_clk cycles
+  // after the write completes, beyond the 12 in which the core receives the
+  // value. A batch keeps the NB with which it opened, so A's requests and
+  // results follow A's NB. Batches 0 and 1 change NB 1 to 2, batches 2 and
+  // 3 NB 2 to 1. From batch 4 on each batch's CTRL is written at a random
+  // time after the batch before it has opened, and the batch is offered 14
+  // apb_clk cycles later. Every request is answered 0 to 5 cycles after it
+  // transfers.
+  localparam int OFFER_AFTER_CTRL = 14;
+  localparam int ANSWER_GAP       = 5;
+  localparam int CTRL_WRITE_SPAN  = 2000;
+
+  task automatic run_nb_change();
+    check_same_memory(0, batch_count - 1);
+    answer_timed   = 1'b1;
+    answer_gap_min = 0;
+    answer_gap_max = ANSWER_GAP;
+
+    for (int a = 0; a < 4; a += 2) begin
+      configure(batch_blocks_m1(a));
+      offer_batch(a);
+      while (route_next < route_stop) begin
+        @(negedge clk);
+      end
+      write_blocks(batch_blocks_m1(a + 1));
+      repeat (OFFER_AFTER_CTRL) @(negedge apb_clk);
+      offer_next(a + 1);
+      wait_batch();
+      finish_batches(2);
+    end
+
+    configure(batch_blocks_m1(4));
+    offer_batch(4);
+    for (int b = 5; b < batch_count; b++) begin
+      while (route_next == route_offset[b - 1]) begin
+        @(negedge clk);
+      end
+      repeat (draw(DRAW_TIMING, CTRL_WRITE_SPAN)) @(negedge clk);
+      write_blocks(batch_blocks_m1(b));
+      repeat (OFFER_AFTER_CTRL) @(negedge apb_clk);
+      offer_next(b);
+    end
+    wait_batch();
+    finish_batches(batch_count - 4);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Bank order across batches
+  // --------------------------------------------------------------------------
+  // Two batches of three 16-entry groups over 2 blocks, offered back to back,
+  // with every request answered 960 cycles after it transfers (specification
+  // section 5.1). The groups alternate between the two banks across the
+  // batch boundary, so the rate of 16-token groups holds over both batches.
+  localparam int BANK_LATENCY = 960;
+
+  task automatic run_bank_order();
+    check_same_memory(0, 1);
+    if (batch_blocks_m1(1) != batch_blocks_m1(0)) begin
+      fail("bank order: batches with other NB");
+    end
+    answer_timed   = 1'b1;
+    answer_gap_min = BANK_LATENCY - 1;
+    answer_gap_max = BANK_LATENCY - 1;
+    configure(batch_blocks_m1(0));
+    offer_batch(0);
+    offer_next(1);
+    wait_batch();
+    finish_batches(2);
+    measure_rate(0, 1);
+    $display("bank order: lane occupancy %0d.%0d per mille over 2 batches (at least %0d), macs_per_cycle %0d, %0d rows in %0d cycles",
+             occupancy_permille(), 10000 * STEPS * rate_rows / rate_cycles % 10, MIN_OCCUPANCY,
+             rate_macs(), rate_rows, rate_cycles);
+    check_occupancy();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Stray beat while a request waits on the gather port
+  // --------------------------------------------------------------------------
+  // With gather_ready held low the engine presents T(7). A weight beat
+  // (batch 0) or an activation beat (batch 1) of the current epoch, with
+  // random data and sidebands, transfers 20 cycles later, while no request
+  // has transferred. gather_ready rises 3 cycles after it, and every request
+  // is answered 0 to 5 cycles after it transfers. The beat is discarded, the
+  // weight beat with err_weight, and every result is as without it.
+  localparam int STRAY_AFTER   = 20;
+  localparam int STRAY_RELEASE = 3;
+
+  task automatic run_stray_beat();
+    answer_timed   = 1'b1;
+    answer_gap_min = 0;
+    answer_gap_max = ANSWER_GAP;
+    stray_case(0, 1'b1);
+    stray_case(1, 1'b0);
+  endtask
+
+  task automatic stray_case(input int b, input logic weight);
+    int sent;
+    gather_hold = 1'b1;
+    start_batch(b);
+    while (gather_valid !== 1'b1) begin
+      @(negedge clk);
+    end
+
+    // offered after 18 edges, taken at the twentieth
+    repeat (STRAY_AFTER - 2) @(negedge clk);
+    sent = strays_sent;
+    if (weight) begin
+      stray_weight_owed = 1'b1;
+    end else begin
+      stray_act_owed = 1'b1;
+    end
+    while (strays_sent == sent) begin
+      @(negedge clk);
+    end
+    if (gather_index != gather_offset[b] || gather_valid !== 1'b1) begin
+      fail($sformatf("stray %s beat: gather_valid %b with %0d requests taken, expected T(7) waiting",
+                     weight ? "weight" : "activation", gather_valid, gather_index - gather_offset[b]));
+    end
+
+    // ready registered at the edge after the third
+    repeat (STRAY_RELEASE - 1) @(negedge clk);
+    gather_hold = 1'b0;
+    wait_batch();
+    finish_batch(b, weight);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1714,21 +1991,50 @@ module mme_tb;
   // ==========================================================================
   // Main
   // ==========================================================================
-  initial begin : main
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "workload";
+  // +test takes one test or several separated by commas. Each test after the
+  // first starts from both resets, with the bench's ports and scoreboard as
+  // at power-on.
+  task automatic split_tests(input string list, output string names[$]);
+    int start;
+    names.delete();
+    start = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        names.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
     end
-    if (!$value$plusargs("seed=%d", run_seed)) begin
-      run_seed = 1;
-    end
-    for (int port = 0; port < 5; port++) begin
-      random_state[port] = mix32(32'(run_seed) ^ (32'(port) << 24));
-    end
-    load_vectors();
-    $display("test=%s seed=%0d period_ns=%0.4f batches=%0d", test_name, run_seed, period_ns, batch_count);
+  endtask
 
-    power_up();
-    wait_core_running();
+  task automatic restart();
+    route_stop           = route_next;
+    route_gap_percent    = 0;
+    gather_stall_percent = 0;
+    act_gap_percent      = 0;
+    weight_gap_percent   = 0;
+    result_stall_percent = 0;
+    result_hold          = 1'b0;
+    result_credit        = 0;
+    empty_aim            = 1'b0;
+    empty_countdown      = -1;
+    inject_enable        = 1'b0;
+    gather_hold          = 1'b0;
+    answer_timed         = 1'b0;
+    stray_act_owed       = 1'b0;
+    stray_weight_owed    = 1'b0;
+    @(negedge apb_clk);
+    both_reset();
+    route_next           = 0;
+    route_stop           = 0;
+    gather_index         = 0;
+    gather_end           = 0;
+    result_index         = 0;
+    result_end           = 0;
+    result_started       = 1'b0;
+    weight_request_count = 0;
+  endtask
+
+  task automatic run_test();
     case (test_name)
       "workload":     run_workload();
       "backpressure": run_backpressure();
@@ -1742,9 +2048,44 @@ module mme_tb;
       "reset_apb":    run_reset_apb();
       "reset_both":   run_reset_both();
       "apb":          run_apb();
+      "nb_change":    run_nb_change();
+      "bank_order":   run_bank_order();
+      "stray_beat":   run_stray_beat();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
-    repeat (16) @(negedge clk);
+  endtask
+
+  initial begin : main
+    string names[$];
+    int    errors_before;
+    if (!$value$plusargs("test=%s", run_tests)) begin
+      run_tests = "workload";
+    end
+    if (!$value$plusargs("seed=%d", run_seed)) begin
+      run_seed = 1;
+    end
+    split_tests(run_tests, names);
+    foreach (names[i]) begin
+      test_name = names[i];
+      if (i > 0) begin
+        restart();
+      end
+      for (int generator = 0; generator < GENERATORS; generator++) begin
+        random_state[generator] = mix32(32'(run_seed) ^ (32'(generator) << 24));
+      end
+      load_vectors();
+      $display("test=%s seed=%0d period_ns=%0.4f batches=%0d", test_name, run_seed, period_ns, batch_count);
+      if (i == 0) begin
+        power_up();
+      end
+      wait_core_running();
+      errors_before = error_count;
+      run_test();
+      repeat (16) @(negedge clk);
+      if (names.size() > 1) begin
+        $display("test=%s done with %0d mismatches", test_name, error_count - errors_before);
+      end
+    end
     finish_run();
   end
 
