@@ -23,6 +23,11 @@ Clock        Domain                                  ``func``    ``shift``   Sou
 In ``func`` mode ``scan_en`` is low. In ``shift`` mode ``scan_en`` is high and
 both clocks run at 200 MHz. The tile has only ``clk``.
 
+In ``func`` mode both clocks can be stopped together between edges and
+restarted, and the engine continues where it stopped. The bounds that
+Ettringite-MME interface gives in cycles hold for ``clk`` periods from
+740.7 ps to 1.2 ns and ``apb_clk`` periods of 10 ns and longer.
+
 2. Resets
 =========
 

@@ -159,12 +159,27 @@ ample room.
 6. Port timing
 ==============
 
-Every stream port is registered next to its pin, and no port path has logic
-beyond that register. The port registers are clocked within 5.6 ps of the
-mean arrival at the engine registers at the slow corner (7.3 ps flat with
-the tiles), against a limit of 30 ps (clock check of signoff-10). The budgets below count
-from that mean arrival. The engine's timing assumes a ``BUFx4_ASAP7_75t_R``
-driving each input and a load of 5 fF on each output.
+The ports are registered next to their pins, and only the port paths listed
+below have logic between pin and register.
+
+* ``route_ready`` is the AND of two registers.
+* ``route_valid``, ``act_valid`` and ``weight_valid`` are gated before their
+  registers, and ``route_data`` and ``route_last`` reach the output register
+  of the route port through a select with its spare register.
+* The transfer of a route record (``route_valid``, ``route_ready`` and
+  ``route_last``) also opens and closes the batch and applies the
+  configuration in the regroup.
+* ``gather_ready`` and ``result_ready`` select the next state and the load
+  enables of their port's output and spare registers. ``result_ready`` also
+  retires a batch in the batch tracker with its final result beat.
+* The APB inputs pass the address decode before the APB output registers
+  and CTRL.
+
+The port registers are clocked within 5.6 ps of the mean arrival at the
+engine registers at the slow corner (7.3 ps flat with the tiles), against a
+limit of 30 ps (clock check of signoff-10). The budgets below count from that
+mean arrival. The engine's timing assumes a ``BUFx4_ASAP7_75t_R`` driving
+each input and a load of 5 fF on each output.
 
 =================================  =====  ==============================================  ========
 Ports                              Dir    Budget outside the engine                       Clock
@@ -180,6 +195,10 @@ Ports                              Dir    Budget outside the engine             
 ``rst_n``, ``apb_rst_n``           in     asynchronous, wire bounded to 740.7 ps
 ``scan_en``                        in     stable 10 ns before a clock edge (section 9)
 =================================  =====  ==============================================  ========
+
+Against these budgets the tightest port path inside the engine,
+``result_ready`` into the spare register of the result port, has +9.7 ps of
+setup slack at the slow corner (sign-off of signoff-10).
 
 The hand-off constraints (section 1) write these budgets as numeric delays
 against an ideal edge at the clock pin, adding the insertion delay of the
@@ -234,6 +253,9 @@ beats that it still owes, because the engine accepts and discards beats of
 an old epoch. Owed beats must be gone before the fourth core reset release
 after their request, and must be dropped when both resets are active
 together, since that clears the epoch (Ettringite-MME interface, section 8).
+When the later of the two assertions and the earlier of the two releases are
+less than 4 ``clk`` cycles apart, in either order, the resets may or may not
+count as both active, and the owed beats must then be dropped as well.
 The peak rate needs each request answered within 960 cycles and one beat per
 cycle after that (Ettringite-MME specification, section 5).
 

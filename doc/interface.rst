@@ -5,8 +5,26 @@ Ettringite-MME interface
 The engine (``mme_engine``) exchanges five valid/ready streams with the NoC
 router on its north edge and is controlled through an APB slave. The streams
 run on ``clk`` and the APB port on ``apb_clk``, which is asynchronous to
-``clk``. Each port is registered next to its pin, and no port path has logic
-beyond that register.
+``clk``. The ports are registered next to their pins, and only the port paths
+listed below have logic between pin and register.
+
+* ``route_ready`` is the AND of two registers.
+* ``route_valid``, ``act_valid`` and ``weight_valid`` are gated before their
+  registers, and ``route_data`` and ``route_last`` reach the output register
+  of the route port through a select with its spare register.
+* The transfer of a route record (``route_valid``, ``route_ready`` and
+  ``route_last``) also opens and closes the batch and applies the
+  configuration in the regroup.
+* ``gather_ready`` and ``result_ready`` select the next state and the load
+  enables of their port's output and spare registers. ``result_ready`` also
+  retires a batch in the batch tracker with its final result beat.
+* The APB inputs pass the address decode before the APB output registers
+  and CTRL.
+
+The tightest of them inside the engine is ``result_ready`` into the spare
+register of the result port, with +9.7 ps of setup slack at the slow corner
+against the north port delay of Ettringite-MME specification, section 7.1
+(sign-off run signoff-10).
 
 1. Engine ports
 ===============
@@ -112,15 +130,17 @@ Bits     Field     Content
 A batch is the sequence of records from the first record transferred after
 the previous batch closed up to and including the record that carries
 ``route_last``. It holds at most 256 tokens. A batch closes when the engine
-can take the first record of the next batch, which is once the sequencer has
-taken the tokens and gate weights of the batch's last group from the lists.
-That can be some rows before the last row of the batch is issued to the
-tiles. A batch without an accepted record closes when its sort ends.
+can take the first record of the next batch, which is once its last entry
+has been read from the lists. The sequencer has then taken every entry of
+the batch but the last two, which wait in registers of the regroup. That can
+be some rows before the last row of the batch is issued to the tiles. A
+batch without an accepted record closes when its sort ends.
 
 Up to four closed batches with results can wait for their result beats at
 once. While four wait, the next batch waits to start and issues no gather
-request, the lists can take the records of one more batch, and
-``route_ready`` then stays low. The oldest waiting batch frees its place
+request, and ``route_ready`` stays low after its ``route_last`` record. A
+batch of one accepted record then closes when its sort ends, so the records
+of one more batch are taken first. The oldest waiting batch frees its place
 when its final result beat transfers.
 
 A batch without an accepted record (an empty batch) arises only from records
@@ -173,10 +193,9 @@ Bits     Field   Content
 4.2 Answers
 -----------
 
-The memory side answers each request with the beats listed below, as one
-unbroken sequence of beats on its port, in the order in which the requests of
-that port were issued. Each beat carries the epoch of its request in
-``act_epoch`` or ``weight_epoch``.
+The memory side answers each request with the beats listed below, in the
+order in which the requests of that port were issued. Each beat carries the
+epoch of its request in ``act_epoch`` or ``weight_epoch``.
 
 ====  ================  ===========  =====  =====================================================
 Kind  Request           Port         Beats  Content
@@ -188,6 +207,9 @@ Kind  Request           Port         Beats  Content
 2     C, codes          ``weight_``  1024   codes of the expert and block, ``weight_kind`` = 1
                                             (section 6.3)
 ====  ================  ===========  =====  =====================================================
+
+The beats of one answer follow each other with no beat of another answer
+between them, and valid can be low between any two of them.
 
 4.3 Gather program
 ------------------
@@ -331,7 +353,10 @@ The epoch is a 2-bit counter in the ``clk`` domain that lets the engine tell
 answers to requests issued before a core reset from answers to later ones.
 
 * It is cleared while both resets are active, and an APB reset alone leaves
-  it unchanged.
+  it unchanged. When the later of the two assertions and the earlier of the
+  two releases are less than 4 ``clk`` cycles apart, in either order, the
+  resets may or may not count as both active, and the owed beats must then
+  be dropped as well.
 * It is incremented by one, modulo 4, each time the core reset is released.
   After the power-on resets the first requests therefore carry epoch 1.
 * Each gather request carries the current epoch, and each ``act_`` and
@@ -450,8 +475,10 @@ a write has no effect.
 CTRL crosses to the core as held data with a handshake. It is sent after each
 write and again after either reset ends. The core applies a received
 configuration at once when no batch is open, and otherwise when the open
-batch closes. When several writes follow each other closely, the core
-receives the last value written, and earlier values can be skipped.
+batch closes. A received configuration with ``enable`` = 1 raises
+``route_ready`` within 2 ``clk`` cycles when no batch waits to close. When
+several writes follow each other closely, the core receives the last value
+written, and earlier values can be skipped.
 
 The bounds that a testbench can rely on are listed below, in ``apb_clk``
 cycles.
@@ -499,8 +526,10 @@ APB side. Both conditions are met within 12 ``apb_clk`` cycles after
 ``rst_n`` rises, provided the APB domain is out of reset. The configuration
 arrives about 40 to 60 ns after ``rst_n`` rises, since the APB side first has
 to see the release. When both resets were active, the readies wait for both
-releases and then for the configuration. From the first cycle in which a
-ready is high, a beat is taken normally, also by the tiles of rows 0 and 3.
+releases and then for the configuration. Once the conditions are met, the
+readies rise within 2 ``clk`` cycles, ``route_ready`` only when the
+configuration has ``enable`` = 1. From the first cycle in which a ready is
+high, a beat is taken normally, also by the tiles of rows 0 and 3.
 
 11.2 APB reset
 --------------
@@ -687,9 +716,11 @@ A word with ``load_kind`` = 0 writes entry ``load_addr`` of codebook half
 ``load_sel`` in all lanes, lane *l* taking bits [32 *l* + 31 : 32 *l*] (byte
 *j* is the weight for position 4 *s* + *j*). A word with ``load_kind`` = 1
 writes code word ``load_addr`` of code half ``load_sel``, byte 4 *j* + *l*
-being the code of lane *l* at step 4 x ``load_addr`` + *j*. The spine loads a
-half only after the tile has reported the last read of it. A load and a read
-of the same half in one cycle are outside this rule (section 12).
+being the code of lane *l* at step 4 x ``load_addr`` + *j*. A load word
+captured at the pins at edge *n* is written at edge *n* + 1, and a read of the
+half after that edge returns it. The spine loads a half only after the tile
+has reported the last read of it. A load and a read of the same half in one
+cycle are outside this rule (section 12).
 
 13.4 Results and releases
 -------------------------

@@ -97,8 +97,8 @@ Bits     Field    Content of row *t* of list *s*
 
 The sorted order is expert ascending, then token ascending, then slot. Each
 expert list is cut into groups of at most 16 entries. The lists are single
-buffered, so the next batch is accepted only once the sequencer has taken the
-last group of the current batch from them.
+buffered, so the next batch is accepted only once the last entry of the
+current batch has been read from them.
 
 3.3 Gather program and buffers
 ------------------------------
@@ -313,26 +313,33 @@ The first two add up to the 1024 cycles of one row.
 -------------------------------
 
 A group of one or two tokens runs one row per block, so its rate is bounded by
-the weight stream rather than by the lanes. A group over NB blocks needs
-NB x 1024 code beats, and 1024 codebook beats more when its expert differs
-from that of the previous group, against NB x 1024 steps. For consecutive
-1-token groups of different experts the lane occupancy is therefore at most
-NB/(NB + 1). Each such group starts at most (NB + 1) x 1024 + *L* + 64 cycles
-after the previous one, where *L* is the latency of the memory system, so the
-lane occupancy is at least 1000 x NB x 1024 / ((NB + 1) x 1024 + *L* + 64)
-per mille. A 1-token group uses half of the products, since token B is
-absent. The bound is tabulated below.
+the weight stream and the latency of the memory system rather than by the
+lanes. A group over NB blocks needs NB x 1024 code beats, and 1024 codebook
+beats more when its expert differs from that of the previous group, against
+NB x 1024 steps. For consecutive 1-token groups of different experts the lane
+occupancy is therefore at most NB/(NB + 1).
 
-====  ===========================  ===================  ====================
-NB    Occupancy bound (per mille)  MACs/cycle, 1 token  MACs/cycle, 2 tokens
-====  ===========================  ===================  ====================
-1     500                          64.0                 128.0
-2     667                          85.3                 170.7
-4     800                          102.4                204.8
-8     889                          113.8                227.6
-16    941                          120.5                240.9
-256   996                          127.5                255.0
-====  ===========================  ===================  ====================
+The codes of block *b* + 1 are requested when block *b* starts (section 5.1),
+and a block of one row ends before they can arrive. Each block therefore
+waits up to *L* + 64 cycles and the 1024 beats of its codes from the start of
+the block before it, where *L* is the latency of the memory system. The
+codebooks of the next expert are requested at the start of block 0, behind
+its codes request, and add 1024 beats to each group. For *L* of at most 960,
+*L* + 64 fits in those 1024 cycles, so from NB = 2 on the codebook beats also
+cover the latency of the codes that block 1 requests. Consecutive groups of
+one or two tokens with different experts then start at most
+(NB + 1) x 1024 + max(1, NB - 1) x (*L* + 64) cycles apart, and their lane
+occupancy is at least
+1000 x NB x 1024 / ((NB + 1) x 1024 + max(1, NB - 1) x (*L* + 64)) per mille.
+A 1-token group uses half of the products, since token B is absent. This
+lower bound is tabulated below for *L* = 960.
+
+========  ==================================  ===================  ====================
+NB        Occupancy, lower bound (per mille)  MACs/cycle, 1 token  MACs/cycle, 2 tokens
+========  ==================================  ===================  ====================
+1         333                                 42.7                 85.3
+2 to 256  500                                 64.0                 128.0
+========  ==================================  ===================  ====================
 
 When a 1- or 2-token group has the expert of the previous group (the last
 group of an expert with more than 16 entries), no codebooks are loaded and
