@@ -209,7 +209,10 @@ Kind  Request           Port         Beats  Content
 ====  ================  ===========  =====  =====================================================
 
 The beats of one answer follow each other with no beat of another answer
-between them, and valid can be low between any two of them.
+between them, and valid can be low between any two of them. A request is
+issued when it transfers on ``gather_``. From that edge until its last beat
+transfers, a weight request is outstanding and a token row is owed, and the
+first beat can transfer at the next edge.
 
 4.3 Gather program
 ------------------
@@ -244,16 +247,18 @@ table.
 ==============  ========================================  ==========================================================
 Request         Buffer                                    Free when
 ==============  ========================================  ==========================================================
-T(*g*)          bank *g* mod 2, bank slot in order        the spine has read the bank for the last row of its
-                                                          previous group
+T(*g*)          bank, alternating with each group, bank   the spine has read the bank for the last row of its
+                slot in order                             previous group
 K(*g*)          codebook half, alternating with each K    all eight tiles have reported the last read of the half
                                                           (``result_book_free``)
 C(*g*, *b*)     code half, alternating with each C        all eight tiles have reported the last read of the half
                                                           (``result_code_free``)
 ==============  ========================================  ==========================================================
 
-A group starts when its bank holds all its entries and its codebooks and the
-codes of block 0 are loaded. A later block starts when its codes are loaded.
+Each buffer alternates across batch boundaries, and after a core reset the
+first group takes bank 0 and the first K and C requests half 0. A group
+starts when its bank holds all its entries and its codebooks and the codes
+of block 0 are loaded. A later block starts when its codes are loaded.
 The rows of a block are the pairs of the group in ascending order, each of
 1024 steps.
 
@@ -266,7 +271,7 @@ The rows of a block are the pairs of the group in ascending order, each of
 An ``act_`` beat holds 32 FP8 values. In beat *b* of a token row, value *j*
 (0 to 31) is input position 32 *b* + *j* and sits at bits [8 *j* + 7 : 8 *j*].
 The engine places the beats of the *i*-th kind 0 request of T(*g*) in bank
-slot *i* of bank *g* mod 2, in arrival order.
+slot *i* of the bank of group *g* (section 4.4), in arrival order.
 
 5.2 Bank layout
 ---------------
@@ -617,9 +622,12 @@ below. Where the order is free, the table says so.
        request
      - Stored as the expected beat, ``err_weight`` set.
    * - Weight beat of the current epoch while no weight request is
-       outstanding
+       outstanding (section 4.2), even if one is presented on ``gather_``
+       and not yet transferred
      - Discarded, ``err_weight`` set.
    * - Activation beat of the current epoch while no token row is owed
+       (section 4.2), even if a kind 0 request is presented on ``gather_``
+       and not yet transferred
      - Discarded.
    * - Beat with an epoch other than the current one
      - Accepted and discarded, no error.

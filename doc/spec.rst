@@ -112,14 +112,15 @@ depends only on the batch and NB. The program, the buffer that each request
 fills and the conditions under which a group or block starts are given in
 Ettringite-MME interface, section 4.
 
-Each buffer is double. The bank of group *g* is bank *g* mod 2, counted from
-the first group of each batch. Codebook halves alternate with each codebook
-request and code halves with each code request. After a core reset the first
-codebook and the first codes go into half 0. A bank is released by the last
-read of the spine, and a code or codebook half by the report of the last read
-from all eight tiles (``result_code_free``, ``result_book_free``), not by the
-issue of that read. A tile reads a code half for the last time at step 1020
-of the last row that uses it, and a codebook half at step 1023.
+Each buffer is double, and its two parts are used in turn across batch
+boundaries. Banks alternate with each group, codebook halves with each
+codebook request and code halves with each code request. After a core reset
+the first group goes into bank 0, and the first codebook and the first codes
+into half 0. A bank is released by the last read of the spine, and a code or
+codebook half by the report of the last read from all eight tiles
+(``result_code_free``, ``result_book_free``), not by the issue of that read.
+A tile reads a code half for the last time at step 1020 of the last row that
+uses it, and a codebook half at step 1023.
 
 3.4 Activation banks
 --------------------
