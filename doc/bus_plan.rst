@@ -198,6 +198,18 @@ Port group   Pins   Pin span *x* (um)    Register behind the port    Length (um)
 ``result_``  282    about 257 to 298     scatter output register     about 100
 ===========  =====  ===================  ==========================  ===========  ==========
 
+A transfer register beside the gather port marks each request as it
+transfers, with its kind, expert and block. The distributor queues the
+weight requests and the bank fill logic counts the owed token rows from it
+(Ettringite-MME interface, section 4.2). Its segment is listed below.
+
+====  ==========================  ============================  =====  ===========  =======  ==========
+ID    From                        To                            Bits   Length (um)  Layers   Repeaters
+====  ==========================  ============================  =====  ===========  =======  ==========
+G1    gather transfer register    distributor request queue     16     about 100    M5       0
+G1    gather transfer register    bank fill logic beside S1     1      about 380    M7       1
+====  ==========================  ============================  =====  ===========  =======  ==========
+
 The scan ports of the west tiles stand at the west end of the pin row, those
 of the east tiles at the east end, and ``clk``, ``rst_n``, ``scan_en`` and
 the spine chains in the middle.
@@ -213,10 +225,10 @@ ID    Link                         North bits  South bits  Far end              
 ====  ===========================  ==========  ==========  ===========================  ===========  =======  ==========
 Q1    sorted entries               1           42          regroup                      about 420    M7       2
 Q2    row metadata and room        66          1           scatter                      about 440    M7       2
-Q3    weight requests              17          3           distributor                  about 380    M7       1
+Q3    weight load reports          0           3           distributor                  about 380    M7       1
 Q4    gather requests              27          1           gather port register         about 580    M7       2
 Q5    batch tracker                24          1           batch tracker                about 570    M7       2
-Q6    fill control                 15          4           bank fill logic beside S1    about 190    M5       0
+Q6    fill control                 12          4           bank fill logic beside S1    about 190    M5       0
 ====  ===========================  ==========  ==========  ===========================  ===========  =======  ==========
 
 3.7 Core reset, scan enable and scan chains
@@ -246,15 +258,15 @@ are stitched by location inside the spine and form no bus.
 
 The vertical demand is highest between S2 and the row 1 line
 (*y* about 470 um). The feeds of rows 2 and 3 from the north band, their
-returns, the activation feed, the sequencer links and the north half of the
-write bus all pass there. The wires at that line are counted below.
+returns, the activation feed, the sequencer links, the gather transfer and
+the north half of the write bus all pass there. The wires at that line are counted below.
 
 ================================================  =====  ==========
 Segments crossing *y* = 470 um                    Wires  Layer
 ================================================  =====  ==========
-L3, R4, R6, A1, T1, T2, E1, Q1 to Q5, C1          904    M7
+L3, R4, R6, A1, T1, T2, E1, Q1 to Q5, G1, C1      888    M7
 B1, B3, B4, L4, R2, A2 (north half)               1,101  M5
-Total                                             2,005
+Total                                             1,989
 ================================================  =====  ==========
 
 Vertical segments longer than about 200 um are planned on M7 and shorter

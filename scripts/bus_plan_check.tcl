@@ -308,6 +308,7 @@ set segments [list \
     Q4 {{^u_sequencer\.} {^u_gather_port\.} {^u_gather_port\.} {^u_sequencer\.}} "M7" "2" \
     Q5 {{^u_sequencer\.} {^u_batch_tracker\.} {^u_batch_tracker\.} {^u_sequencer\.}} "M7" "2" \
     Q6 {{^u_sequencer\.} {^u_act_bank\.(fill_|rows_owed)} {^u_act_bank\.(fill_|rows_owed|bank_free)} {^u_sequencer\.}} "M5" "0" \
+    G1 {{^gather_sent} {^u_weight_dist\.} {^gather_sent} {^u_act_bank\.rows_owed}} "M5 M7" "0 or 1" \
     T1 {{^u_control\.u_core\.tile_rst_n} {^u_bcast_head\.out_tile_rst_n}} "M7" "1" \
     T2 {{^u_control\.u_core\.core_rst\$} {}} "M7 M5" "tree" \
 ]
