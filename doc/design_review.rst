@@ -8,10 +8,11 @@ Changes to the architecture made during the RTL design are listed in
 section 3. Each entry below is stated with its failing case, its severity, the
 fix or the reason for none, and the test or run that covers it with its
 result. Testbench runs are named by their ``test`` argument, and the own
-checks by their make target. The testbench and the RTL have not changed
-since 744b55d, where the sign-off bench step passed with all twelve runs
-(run record "First mutant runs", section 4). Run names such as signoff-10 are
-those of the run table.
+checks by their make target. The sign-off bench step passed all twelve runs
+at 744b55d (run record "First mutant runs", section 4) and again at 16dfd1b,
+after the spine repairs of section 3, so every entry that passes at 744b55d
+passes at 16dfd1b as well. The RTL and the testbench have not changed since
+16dfd1b. Run names such as signoff-11 are those of the run table.
 
 1. Plan review
 ==============
@@ -278,8 +279,9 @@ The findings of the second review are listed below.
 3. Design changes
 =================
 
-The changes to the architecture that were made during the RTL design are
-listed below.
+The changes to the architecture that were made during the RTL design, and
+the repairs of the spine RTL at c1c8a00 (run record "Spine RTL repairs"),
+are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -304,3 +306,27 @@ listed below.
        3,561 cells in trial synthesis.
      - ``test=special`` (scaling rules), ``test=backpressure`` (result port
        held not ready), ``test=workload`` (rate). All pass at 744b55d.
+   * - D2
+     - A CTRL write that changed NB while a batch was open gave the batch's
+       last group the next batch's NB when the next batch's records came
+       before that group started (interface, section 3.2).
+     - serious
+     - The regroup takes the next batch's block count only once the last
+       entry of the batch before has left its holding register.
+     - ``test=nb_change``. Fails at 8cabaa0, passes at 16dfd1b.
+   * - D3
+     - Every batch restarted at bank 0, so after a batch with an odd number
+       of groups the next batch's first group waited for the bank still in
+       use: 968.5 per mille on groups of 16 tokens against at least 990.
+     - moderate
+     - Groups take the two banks in turn from the core reset on, across
+       batches (Ettringite-MME specification, section 3.3).
+     - ``test=bank_order``, 999.2 per mille at 16dfd1b.
+   * - D4
+     - A weight or activation beat that came while a request waited at the
+       gather port was stored as that request's first beat, and every later
+       beat of the port landed one place late (interface, section 12).
+     - serious
+     - A request counts as outstanding or owed from the cycle after it
+       transfers at the port.
+     - ``test=stray_beat``. Fails at 8cabaa0, passes at 16dfd1b.

@@ -16,8 +16,11 @@ listed below have logic between pin and register.
   ``route_last``) also opens and closes the batch and applies the
   configuration in the regroup.
 * ``gather_ready`` and ``result_ready`` select the next state and the load
-  enables of their port's output and spare registers. ``result_ready`` also
-  retires a batch in the batch tracker with its final result beat.
+  enables of their port's output and spare registers. ``gather_ready`` also
+  marks, with ``gather_valid``, the transfer of a request in the register
+  from which the weight distributor and the activation fill count it, and
+  ``result_ready`` retires a batch in the batch tracker with its final
+  result beat.
 * The APB inputs pass the address decode before the APB output registers
   and CTRL.
 
