@@ -332,3 +332,72 @@ release-2 (setup +24.9 ps, hold +9.2 ps, IR 0.63%, 84.7 mW).
 ``check-formal`` joined the own checks at 716d50d, after this run started,
 and is not among its lines. The release bars have not been run on this
 layout.
+8. Recorded run of a5fa56d
+==========================
+
+``make signoff`` ran from a clean clone of a5fa56d with an empty build
+folder, with ``--record``, from 14:22 to 17:13 (run signoff-11 of the run
+table), alone on the machine. a5fa56d holds the spine RTL repairs of c1c8a00
+(record "Spine RTL repairs at c1c8a00"), the bench of 16dfd1b with their
+tests, and the bus plan segment G1 of af80b62. The tile's sign-off ended
+at 14:58. The lock check compared the locked limits at both levels. The run
+exited 0. Its verdict lines and own check result lines read::
+
+    SIGNOFF PASS tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS engine: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    scan shift: PASS                      (tile)
+    scan shift: PASS                      (engine)
+    four-state: PASS
+    random start: PASS
+    random start check: PASS
+    mutant 17 stopped by an assertion in 12 of 12 runs
+    survivor runs: PASS
+    formal runs: PASS
+    slvt share: PASS
+    ir tiles: PASS
+    PASS bump points
+    PASS codebook path
+    PASS abstract
+    PASS pin table
+    PASS timing model                     (slow, typical, fast)
+    PASS tile budgets
+
+The floorplan, flat timing, bus plan, clock, broadcast and NoC checks print
+a bare PASS line, and all eight passed. It is the first ``make signoff``
+that ran ``check-formal`` (four jobs, 37.2 s of task time). The bus plan
+check passed every segment, G1 included (78 paths, 142 um, +203.5 ps), B1
+being the tightest at +140.3 ps. ``make handoff`` built the 23 files of the
+hand-off set, and its manifest names a5fa56d with uncommitted changes, which
+were ``runs/signoff.csv`` as the run wrote it.
+
+The engine was laid out anew, since its synthesis changed. The ECO stage
+closed in three rounds with no router violation. The tile was rebuilt from
+the same RTL and gave the figures of signoff-10 (setup +24.9 ps, hold
++9.2 ps, 84.7 mW). The engine's main figures are listed below against those
+of signoff-10.
+
+=======================  ================  ================
+Engine figure            503024d           a5fa56d
+=======================  ================  ================
+Setup slack, SS          +9.7 ps           +7.4 ps
+Hold slack, FF           +9.0 ps           +9.5 ps
+Shift setup / hold       +74.8 / +9.0 ps   +160.8 / +9.5 ps
+Cell area (spine)        7,819.6 um2       7,825.1 um2
+Wire length              1,307,950 um      1,311,258 um
+Power, TT                848.7 mW          848.6 mW
+IR drop, VDD / VSS       1.07% / 1.70%     1.07% / 1.70%
+Coverage, engine         98.8% / 98.0%     98.8% / 98.1%
+Mutants, all / control   90% / 75%         90% / 80%
+Synthesis cells          26,397            26,484
+=======================  ================  ================
+
+The setup path of the engine is now ``route_valid`` into the spare entry of
+the route port register (+7.4 ps), and the hold path an activation data
+input into its beat register (+9.5 ps). The tile budgets hold with 12.9 ps
+to spare on the broadcast inputs (437.1 of 450 ps) and 71.7 ps on
+``rst_n``. The control draw catches 16 of 20 mutants, against 15 in
+signoff-10, and its survivors are 91, 99, 102 and 103. Survivors 14, 17 and
+19 remain in the whole draw. The bench runs took 42 s in all, and the bench
+step notes that over 40 s the gate-level and mutant checks slow down.
+
+The release bars have not been run on this layout.

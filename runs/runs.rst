@@ -51,6 +51,8 @@ trial-2     f797515  engine  ECO, stopped    -71.5   -277.1    +11.4   0        
 trial-3     503024d  engine  final GDS       +4.8    0         +10.9   0         0      278,611   stations.rst
 signoff-10  503024d  tile    SIGNOFF PASS    +24.9   0         +9.2    -         0      17,190    make_signoff.rst
 signoff-10  503024d  engine  SIGNOFF PASS    +9.7    0         +9.0    -         0      278,611   make_signoff.rst
+signoff-11  a5fa56d  tile    SIGNOFF PASS    +24.9   0         +9.2    -         0      17,190    make_signoff.rst
+signoff-11  a5fa56d  engine  SIGNOFF PASS    +7.4    0         +9.5    -         0      278,611   make_signoff.rst
 ==========  =======  ======  ==============  ======  ========  ======  ========  =====  ========  ===================
 
 The WNS of noc-1 and route-4 is that of flat timing with the NoC wires
