@@ -272,7 +272,7 @@ Total                                             1,989
 Vertical segments longer than about 200 um are planned on M7 and shorter
 ones on M5. Clock nets stay off M7 and run on M4 to M6. The M7 tracks over
 the spine, between the tile columns, are shared as listed below, from the
-bus plan check on the layout of 503024d in signoff-10 (142,743 um and
+bus plan check on the layout of a5fa56d in signoff-11 (142,743 um and
 15.5% on the release layout in release-2).
 
 ======================================  ======  =====================================
@@ -280,7 +280,7 @@ Owner                                   Tracks  Use
 ======================================  ======  =====================================
 NoC of the chip, every third track      1,018   empty in the engine's layout
 Engine supply straps (VDD, VSS)         680     one track wide, 2 of every 9 tracks
-Engine signals                          1,356   142,416 um of wire, 15.4% of their length
+Engine signals                          1,356   144,591 um of wire, 15.7% of their length
 Total over the spine (x = 107 to 303)   3,054
 ======================================  ======  =====================================
 
@@ -352,83 +352,82 @@ extraction (``shift`` marks the scan nets, which are timed in that mode).
 ==  =====  ===========  =================  =========  =======  =========  ==========
 ID  Paths  Length (um)  Layers used        Repeaters  Planned  M7 shapes  Slack (ps)
 ==  =====  ===========  =================  =========  =======  =========  ==========
-B1  64     213          M2,M3,M4,M5,M6,M7  0 to 6     1        913        139.4
-B2  37     215          M2,M3,M4,M5,M6,M7  0 to 6     0        21         435.4
-B3  160    196          M2,M3,M4,M5,M6,M7  4 to 7     0        1064       408.6
-B4  320    110          M2,M3,M4,M5,M6,M7  2 to 6     0        601        428.8
-B5  640    149          M2,M3,M4,M5,M6,M7  2 to 9     0 or 1   1007       310.8
-L1  274    198          M2,M3,M4,M5,M6,M7  1 to 8     1        487        226.6
-L2  269    144          M2,M3,M4,M5,M6,M7  1 to 6     0        783        529.9
-L3  269    519          M2,M3,M4,M5,M6,M7  7 to 15    1        4692       376.1
-L4  1143   174          M2,M3,M4,M5,M6,M7  0 to 8     0        2351       399.3
-L5  1112   171          M2,M3,M4,M5,M6,M7  2 to 7     0 or 1   3209       323.9
-R1  273    158          M2,M3,M4,M5,M6,M7  1 to 5     0 or 1   880        380.9
-R2  287    181          M2,M3,M4,M5,M6,M7  0 to 7     0        265        400.6
-R3  174    26           M2,M3,M4,M5,M6     0 to 2     0        0          538.1
-R4  136    402          M2,M3,M4,M5,M6,M7  8 to 12    1        1941       376.4
-R5  258    94           M2,M3,M4,M5,M6,M7  0 to 3     0        9          494.7
-R6  10     81           M2,M3,M4,M5,M6,M7  2 to 4     1        30         234.3
-A1  315    217          M2,M3,M4,M5,M6,M7  0 to 6     1        393        438.2
-A2  4096   564          M2,M3,M4,M5,M6,M7  3 to 17    2 to 4   82972      243.5
-Q1  1051   152          M2,M3,M4,M5,M6,M7  0 to 8     2        771        268.4
-Q2  289    186          M2,M3,M4,M5,M6,M7  0 to 9     2        2049       262.6
-Q3  135    42           M2,M3,M4,M5        0 to 7     1        0          230.9
-Q4  108    143          M2,M3,M4,M5,M6,M7  1 to 7     2        162        257.1
-Q5  135    55           M2,M3,M4,M5        0 to 6     2        0          252.2
-Q6  38     138          M2,M3,M4,M5,M6,M7  0 to 4     0        9          189.9
-T1  1      307          M2,M3,M4,M5,M6,M7  7          1        21         446.8
-T2  1317   508          M2,M3,M4,M5,M6,M7  1 to 13    tree     9841       251.0
-E1  8482   695          M2,M3,M4,M5,M6,M7  937        tree     48         shift
-C1  64     613          M2,M3,M4,M5,M6,M7  1 to 15    2 or 3   348        shift
+B1  64     195          M2,M3,M4,M5,M6,M7  0 to 7     1        1214       140.3
+B2  36     212          M2,M3,M4,M5,M6,M7  0 to 7     0        27         386.5
+B3  160    197          M2,M3,M4,M5,M6,M7  5 to 9     0        804        394.0
+B4  320    107          M2,M3,M4,M5,M6,M7  2 to 5     0        721        448.0
+B5  640    150          M2,M3,M4,M5,M6,M7  2 to 7     0 or 1   993        338.3
+L1  274    196          M2,M3,M4,M5,M6,M7  2 to 7     1        852        228.2
+L2  269    144          M2,M3,M4,M5,M6,M7  0 to 5     0        642        512.0
+L3  269    524          M2,M3,M4,M5,M6,M7  8 to 15    1        4978       372.2
+L4  1145   178          M2,M3,M4,M5,M6,M7  0 to 7     0        2319       350.0
+L5  1112   179          M2,M3,M4,M5,M6,M7  2 to 8     0 or 1   3288       322.3
+R1  273    173          M2,M3,M4,M5,M6,M7  1 to 5     0 or 1   612        380.3
+R2  285    180          M2,M3,M4,M5,M6,M7  0 to 8     0        221        416.5
+R3  167    25           M2,M3,M4,M5,M6     0 to 2     0        0          525.8
+R4  136    407          M2,M3,M4,M5,M6,M7  8 to 16    1        1636       355.6
+R5  258    87           M2,M3,M4,M5,M6,M7  1 to 3     0        9          491.5
+R6  10     91           M2,M3,M4,M5        3 to 4     1        0          192.1
+A1  289    252          M2,M3,M4,M5,M6,M7  0 to 8     1        408        380.4
+A2  4096   559          M2,M3,M4,M5,M6,M7  3 to 18    2 to 4   124342     247.1
+Q1  1044   133          M2,M3,M4,M5,M6,M7  0 to 9     2        894        229.2
+Q2  292    185          M2,M3,M4,M5,M6,M7  0 to 7     2        81         225.4
+Q3  23     59           M2,M3,M4,M5,M6,M7  0 to 3     1        6          309.8
+Q4  108    80           M2,M3,M4,M5,M6,M7  3 to 7     2        297        215.0
+Q5  123    104          M2,M3,M4,M5,M6,M7  0 to 6     2        102        268.2
+Q6  28     128          M2,M3,M4,M5,M6,M7  0 to 5     0        54         208.8
+G1  78     142          M2,M3,M4,M5,M6,M7  0 to 7     0 or 1   54         203.5
+T1  1      290          M2,M3,M4,M5,M6,M7  7          1        9          488.4
+T2  1318   521          M2,M3,M4,M5,M6,M7  2 to 15    tree     6960       242.9
+E1  8483   695          M2,M3,M4,M5,M6,M7  1093       tree     60         shift
+C1  64     613          M2,M3,M4,M5,M6,M7  1 to 17    2 or 3   318        shift
 ==  =====  ===========  =================  =========  =======  =========  ==========
 
 The figures are those of the bus plan check's report on the layout of
-503024d in the sign-off run signoff-10 of the run table (port band and
-station boxes, the row 1 and row 2 load and result stations beside their
-pins), which leaves all 2,135 reserved M7 tracks empty. Every segment meets
-timing, the tightest being B1 at 139 ps.
+a5fa56d in the sign-off run signoff-11 of the run table, which leaves all
+2,135 reserved M7 tracks empty. Every segment meets timing, the tightest
+being B1 at 140 ps.
 
 Eleven segments are longer than planned by more than a tenth and more than
 20 um, and the plan is corrected to the lengths below. None of them binds:
-each has over 240 ps of slack.
+each has over 220 ps of slack.
 
 ====  ==============  ==============  ===========================================================
 ID    Planned (um)    Routed (um)     Reason
 ====  ==============  ==============  ===========================================================
-B2    about 190       215             The sequencer's step registers are not held. They spread
-                                      from S1 up to the north band (*y* up to 550 um), and the
-                                      release flags stand about 210 um north of S1.
-B3    172             196             The trunk boxes stand just outside the bank block, up to
-                                      20 um beyond their gap lines (Ettringite-MME floorplan,
-                                      section 3.3).
-B4    86              110             The same for the trunk boxes.
-L1    about 170       198             The weight distributor is not held. Its registers spread
+B2    about 190       212             The sequencer's step registers are not held. They spread
+                                      from S1 up to the north band, and the release flags stand
+                                      north of S1.
+B3    172             197             The trunk boxes stand just outside the bank block, beyond
+                                      their gap lines (Ettringite-MME floorplan, section 3.3).
+B4    86              107             The same for the trunk boxes.
+L1    about 170       196             The weight distributor is not held. Its registers spread
                                       from the weight port band down to the gap 0-1 box.
-L2    about 20        144             The same: the distributor's load registers stand up to
-                                      113 um north of trunk station 0.
-L3    about 362       519             The same: the distributor's load registers stand 75 um
-                                      north of their planned place on average, up to 126 um.
-L4    86              174             The row 2 load station stands beside its tiles' load pins,
-                                      50 um north of the row line and 135 um from trunk station
-                                      1 (section 2).
-R2    86              181             The row 1 result station stands beside its tiles' result
-                                      pins, 61 um south of the row line and 165 um from trunk
-                                      station 0 (section 2).
-R4    about 357       402             The result head stands in the trunk 0 box, north of the
+L2    about 20        144             The same: the distributor's load registers stand north of
+                                      trunk station 0.
+L3    about 362       525             The same: the distributor's load registers stand north of
+                                      their planned place.
+L4    86              178             The row 2 load station stands beside its tiles' load pins,
+                                      north of the row line (section 2).
+R2    86              180             The row 1 result station stands beside its tiles' result
+                                      pins, south of the row line (section 2).
+R4    about 357       407             The result head stands in the trunk 0 box, north of the
                                       gap line, and trunk station 1 south of its line.
-R5    about 60        94              The scatter capture register is not held and stands about
-                                      40 um north-east of the result head.
-A2    about 225       564             The bank write, address and enable registers are not held
+R5    about 60        87              The scatter capture register is not held and stands
+                                      north-east of the result head.
+A2    about 225       559             The bank write, address and enable registers are not held
                                       beside S1, since the centre channel must keep its room
                                       for the repeaters of the vertical buses; the placer keeps
                                       them near the north band.
 ====  ==============  ==============  ===========================================================
 
 The release layout (run release-2) had R1 at 242 um and L5 at 245 um, with
-the row 1 and row 2 stations placed freely; both now keep to the plan (L5
-at 170.9 um, within a tenth). Earlier revisions of this table listed only
-five corrected segments, and passed over B3, L1, L2, R2 and R5, which were
-as long in the release layout. The sequencer links came out shorter than planned, since the placer drew
-their far ends toward the sequencer. The repeater counts exceed the plan on
-most segments, because the layout's repair also buffers for slew, hold and
-fanout, and A2 carries the hold buffers of the macro inputs.
+the row 1 and row 2 stations placed freely. Since those stations are held
+beside their pins, both keep to the plan within a tenth (L5 at 178.8 um and
+R1 at 172.8 um). The sequencer links came out shorter than planned, since
+the placer drew their far ends toward the sequencer. The longest path of G1
+is the one to the bank fill (142 um, against about 380 um planned). Its
+branch to the distributor is not reported on its own. The repeater counts
+exceed the plan on most segments, because the layout's repair also buffers
+for slew, hold and fanout, and A2 carries the hold buffers of the macro
+inputs.
