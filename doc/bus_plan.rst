@@ -284,7 +284,7 @@ Engine signals                          1,356   144,591 um of wire, 15.7% of the
 Total over the spine (x = 107 to 303)   3,054
 ======================================  ======  =====================================
 
-The straps were kept as they are. Global routing of that layout used 2.4% of
+The straps were kept as they are. Global routing of that layout used 2.5% of
 the M7 capacity of the whole outline, with no overflow on any layer, so no
 signal competes for the strap tracks. Over the tiles M7 carries only the
 straps, which feed each tile's 121 mA and hold the IR drop (Ettringite-MME
@@ -359,7 +359,7 @@ B4  320    107          M2,M3,M4,M5,M6,M7  2 to 5     0        721        448.0
 B5  640    150          M2,M3,M4,M5,M6,M7  2 to 7     0 or 1   993        338.3
 L1  274    196          M2,M3,M4,M5,M6,M7  2 to 7     1        852        228.2
 L2  269    144          M2,M3,M4,M5,M6,M7  0 to 5     0        642        512.0
-L3  269    524          M2,M3,M4,M5,M6,M7  8 to 15    1        4978       372.2
+L3  269    525          M2,M3,M4,M5,M6,M7  8 to 15    1        4978       372.2
 L4  1145   178          M2,M3,M4,M5,M6,M7  0 to 7     0        2319       350.0
 L5  1112   179          M2,M3,M4,M5,M6,M7  2 to 8     0 or 1   3288       322.3
 R1  273    173          M2,M3,M4,M5,M6,M7  1 to 5     0 or 1   612        380.3

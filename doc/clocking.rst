@@ -242,15 +242,15 @@ The budgets are measured in flat timing of both levels, with the routed
 netlists of the engine and the tile, their extracted parasitics, the
 engine's ``func`` constraints and the SRAM derates of both levels, setup at
 the slow corner and hold at the fast corner. The figures of this section
-come from ``make check-budgets`` on the layout of 503024d (sign-off run
-signoff-10 of the run table). On the same
-netlists ``make check-bcast`` finds 5 register stages from the bank read
-data to the lane operand registers in all eight tiles, so the flat timing is
-at the fixed broadcast latency.
+come from ``make check-budgets`` on the layout of a5fa56d (sign-off run
+signoff-11 of the run table). On the same netlists ``make check-bcast``
+finds 5 register stages from the bank read data to the lane operand
+registers in all eight tiles, so the flat timing is at the fixed broadcast
+latency.
 
 Each arrival counts from the mean clock arrival at the registers of its own
-tile (5,131 registers a tile, between 438.3 and 451.8 ps at the slow corner
-and between 317.9 and 330.6 ps at the fast corner). The timer keeps no
+tile (5,131 registers a tile, between 440.3 and 447.9 ps at the slow corner
+and between 319.4 and 327.0 ps at the fast corner). The timer keeps no
 arrival at a hierarchical pin, so the check reads a late arrival at the
 cells that receive the pin's signal and an early arrival at the cell that
 drives it. Either reading bounds the pin from the safe side, and the report
@@ -267,13 +267,13 @@ and for each orientation (MY for ``u_tile_0``, 2, 4 and 6, R0 for
 ==============  ========  ==========  =========  =========  =========  ==========
 Port group      Check     Budget      All (ps)   MY (ps)    R0 (ps)    Margin
 ==============  ========  ==========  =========  =========  =========  ==========
-``bcast_``      SS late   450 ps      434.6      434.6      433.9      15.4 ps
-``load_``       SS late   450 ps      434.7      434.7      424.1      15.3 ps
-``rst_n``       SS late   450 ps      374.3      374.3      352.9      75.7 ps
-``result_``     SS late   300 ps      183.8      180.3      183.8      116.2 ps
-``bcast_``      FF early  0 ps        49.8       49.8       52.1       49.8 ps
-``load_``       FF early  0 ps        45.3       54.3       45.3       45.3 ps
-``rst_n``       FF early  0 ps        54.9       54.9       66.9       54.9 ps
+``bcast_``      SS late   450 ps      437.1      437.1      434.6      12.9 ps
+``load_``       SS late   450 ps      435.7      435.1      435.7      14.3 ps
+``rst_n``       SS late   450 ps      378.3      378.3      371.1      71.7 ps
+``result_``     SS late   300 ps      187.8      183.9      187.8      112.2 ps
+``bcast_``      FF early  0 ps        47.6       53.0       47.6       47.6 ps
+``load_``       FF early  0 ps        53.9       53.9       59.1       53.9 ps
+``rst_n``       FF early  0 ps        61.4       61.4       64.0       61.4 ps
 ==============  ========  ==========  =========  =========  =========  ==========
 
 Every group meets its budget in both orientations. The engine's own timing
@@ -288,30 +288,30 @@ The limit keeps 25 ps in hand, 16 ps because the tile's own run counts the
 driving cell of its clock port in its mean insertion (145.3 ps against
 129.4 ps read from the pin in flat timing) and 9 ps for the tile's own wire
 from a pin to its first cell. With 10 ps in hand the check's worst margin
-was 0.3 ps. The flat timing of the same layout meets setup by +9.3 ps and
+was 0.3 ps. The flat timing of the same layout meets setup by +7.1 ps and
 hold by +9.3 ps (``make check-flat-func``).
 
 The late input arrivals are listed below by row. The repair rounds hold
 each input to its limit and no further, so every input that would have
-arrived later now lies close under it: the ``bcast_`` inputs of six tiles
-and the ``load_`` inputs of rows 1 and 2 arrive within 27 ps of the budget,
-and the least margin is 15.3 ps (``load_data[35]`` of ``u_tile_2``). The
-two tiles of a row differ by at most 40.6 ps (``bcast_`` of row 0), so the
-layout around each station, not the orientation, sets the margin. The load
-and result stations of rows 1 and 2 stand beside their tiles' pins
+arrived later now lies close under it: the ``bcast_`` inputs of tiles 1
+to 5 and the ``load_`` inputs of tiles 3, 4 and 5 arrive within 23 ps of
+the budget, and the least margin is 12.9 ps (``bcast_data[30]`` of
+``u_tile_4``). The two tiles of a row differ by at most 32.7 ps (``load_``
+of row 0), so the layout around each station, not the orientation, sets the
+margin. The load and result stations of rows 1 and 2 stand beside their tiles' pins
 (Ettringite-MME floorplan, section 3.3). ``rst_n`` is one wire a tile; its
-latest is ``u_tile_2`` at 374.3 ps, with 75.7 ps of margin.
+latest is ``u_tile_4`` at 378.3 ps, with 71.7 ps of margin.
 
 ===  ===============  ====================  ====================  =================
 Row  Tiles            ``bcast_`` (ps)       ``load_`` (ps)        ``rst_n`` (ps)
 ===  ===============  ====================  ====================  =================
-0    0 (MY), 1 (R0)   429.1, 388.5          401.7, 394.1          252.6, 314.8
-1    2 (MY), 3 (R0)   434.4, 433.9          434.7, 423.5          374.3, 319.4
-2    4 (MY), 5 (R0)   434.6, 430.0          426.1, 424.1          302.6, 251.9
-3    6 (MY), 7 (R0)   420.4, 424.6          384.1, 377.7          349.1, 352.9
+0    0 (MY), 1 (R0)   405.2, 427.0          372.5, 405.2          267.2, 371.1
+1    2 (MY), 3 (R0)   434.7, 433.2          420.1, 434.8          365.2, 318.7
+2    4 (MY), 5 (R0)   437.1, 434.6          435.1, 435.7          378.3, 301.3
+3    6 (MY), 7 (R0)   359.7, 361.4          377.4, 398.8          307.7, 254.4
 ===  ===============  ====================  ====================  =================
 
 Against the estimates of Ettringite-MME specification, section 7.2, which
 left 168 ps at the input pins and 142 ps at the output pins, the layout
-leaves 15.4 ps on the broadcast inputs, 15.3 ps on the loads and 116.2 ps
+leaves 12.9 ps on the broadcast inputs, 14.3 ps on the loads and 112.2 ps
 on the outputs.

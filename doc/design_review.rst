@@ -78,7 +78,7 @@ The serious findings of the plan review are listed below.
        least 3 tokens over at least 2 blocks, and the rate of smaller groups
        is specified.
      - ``test=workload`` (lane occupancy 997 per mille against at least
-       990, sign-off run signoff-10), ``test=groups`` (rate of consecutive
+       990, sign-off run signoff-11), ``test=groups`` (rate of consecutive
        1-token groups). Both pass at 744b55d.
    * - R6
      - A reset of one domain alone corrupted the toggles and handshakes
@@ -107,7 +107,7 @@ The serious findings of the plan review are listed below.
      - serious
      - Each clock gate is also opened by its reset and by ``scan_en``.
      - Four-state simulation (``check-xprop``, reset while idle, no unknown
-       control output): pass in signoff-10. ``test=reset_core`` (reset in the
+       control output): pass in signoff-11. ``test=reset_core`` (reset in the
        middle of an expert): pass at 744b55d.
    * - R9
      - Stitching by location mixed ``apb_clk`` and ``clk`` flops in one
@@ -116,8 +116,8 @@ The serious findings of the plan review are listed below.
      - One clock domain to a chain.
      - Scan shift simulation through all chains (``check-scan-tile``,
        ``check-scan-engine``): 4 tile and 37 engine chains shifted end to
-       end, pass in signoff-10. Shift-mode hold at the fast corner in flat
-       timing (``check-flat-shift``): +9.3 ps in signoff-10.
+       end, pass in signoff-11. Shift-mode hold at the fast corner in flat
+       timing (``check-flat-shift``): +9.3 ps in signoff-11.
    * - R10
      - North port budgets counted from a clock arriving at 0. With about
        400 ps of insertion all outputs missed by about 120 ps.
@@ -127,9 +127,9 @@ The serious findings of the plan review are listed below.
        publish the insertion delay. An early clock branch for the port
        registers was rejected, because it breaks the port register skew
        rule.
-     - Engine sign-off timing in ``func``: setup +9.7 ps at SS and hold
-       +9.0 ps at FF (signoff-10). Port registers within 5.6 ps of the mean
-       (``check-clock``, signoff-10). Insertion delay published in
+     - Engine sign-off timing in ``func``: setup +7.4 ps at SS and hold
+       +9.5 ps at FF (signoff-11). Port registers within 6.0 ps of the mean
+       (``check-clock``, signoff-11). Insertion delay published in
        Ettringite-MME integration notes, section 5.
    * - R11
      - The floorplan did not close. Four rows of 155 um and three channels
@@ -141,7 +141,7 @@ The serious findings of the plan review are listed below.
      - Placement of the engine with the floorplan check
        (``check-floorplan``: utilization, channels, macro orientation, pin
        sides): pass at adf89da, 69.8% of the core against at most 75%, and
-       again in signoff-10.
+       again in signoff-11.
    * - R12
      - The SRAM models of the kit OR a write into the old word and drive X
        after a cycle without a read, so a reloaded codebook read 0x78787878
@@ -151,7 +151,7 @@ The serious findings of the plan review are listed below.
        used only in the cycle after its read.
      - ``test=reload``: a codebook and a list reloaded with other data,
        pass at 744b55d. Gate-level runs with the own models (sign-off
-       ``gatesim``): pass in signoff-10.
+       ``gatesim``): pass in signoff-11.
    * - R13
      - A partial sum chosen by cycle parity makes the result depend on
        stalls. Sums 2^18, 2^-6, -2^18, 2^-6 gave 2^-5 without a bubble and
@@ -203,19 +203,19 @@ The minor findings are listed below.
      - minor
      - Included in the cell estimates. Hold at the fast corner is watched.
      - Flat timing, hold at the fast corner (``check-flat``): +9.3 ps in
-       signoff-10.
+       signoff-11.
    * - m6
      - The hop from S4 to S5 inside the tile can reach 190 um.
      - minor
      - Hop lengths corrected in the broadcast plan.
-     - Tile sign-off timing: setup +24.9 ps at SS (signoff-10). Flat timing
-       (``check-flat``): setup +9.3 ps at SS in signoff-10.
+     - Tile sign-off timing: setup +24.9 ps at SS (signoff-11). Flat timing
+       (``check-flat``): setup +7.1 ps at SS in signoff-11.
    * - m7
      - The two-stage accumulate is frozen by the bit-exact order.
      - minor
      - The lane is trial-synthesized before the model is frozen.
      - Tile placement timing: +17.7 ps at SS (place-1). Tile sign-off
-       timing: +24.9 ps (signoff-10).
+       timing: +24.9 ps (signoff-11).
 
 2. Second review
 ================
@@ -251,9 +251,9 @@ The findings of the second review are listed below.
      - ``test=reset_core``, ``test=reset_apb``, ``test=reset_both``: pass
        at 744b55d. Random start check (``check-random-start``): power-on,
        core, APB and both resets from eight random start states, pass in
-       signoff-10. Four-state simulation: pass in signoff-10. Flat timing of
-       the reset paths (``check-flat``): +9.3 ps setup, +9.3 ps hold in
-       signoff-10.
+       signoff-11. Four-state simulation: pass in signoff-11. Flat timing of
+       the reset paths (``check-flat``): +7.1 ps setup, +9.3 ps hold in
+       signoff-11.
    * - F3
      - The NoC wires on the reserved M7 tracks are absent when the engine is
        timed, so the coupling and load they add to the neighbouring engine
@@ -263,8 +263,8 @@ The findings of the second review are listed below.
        the engine add a stand-in wire on every reserved track, so the
        timing views carry the NoC's load, and the ECO repairs setup with
        the couplings to them doubled and hold with them left out.
-     - NoC coupling check (``check-noc``, signoff-10): grounded wires
-       (+9.3 ps SS setup), the Miller 2 setup bound (+4.8 ps) and the
+     - NoC coupling check (``check-noc``, signoff-11): grounded wires
+       (+7.1 ps SS setup), the Miller 2 setup bound (+4.7 ps) and the
        Miller 0 hold bound (+9.3 ps FF) meet timing, once the port
        registers stand at their pins. Pass.
    * - F4

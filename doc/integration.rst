@@ -8,12 +8,13 @@ edge, where the NoC router abuts, and its supply pins are M9 straps over the
 whole outline. The chip carries 48 engines. These notes give what the chip
 team needs to place, connect, power, time and test one of them.
 
-The figures come from the layout that 503024d builds, with the row 1 and
+The figures come from the layout that a5fa56d builds, with the row 1 and
 row 2 stations beside their tiles' pins, and from the checks of the
-sign-off run signoff-10 of 503024d on it, unless another run is named
-(record "make signoff runs", section 7). Release 1.0 (76b69c2) carries the
+sign-off run signoff-11 of a5fa56d on it, unless another run is named
+(record "make signoff runs", section 8). Release 1.0 (76b69c2) carries the
 layout of 999cc1d, whose figures are given in section 6 of the same record.
-The pin table has not changed since route-7.
+The pin table has not changed since route-7 (pin table check of
+signoff-11).
 
 1. Hand-off set
 ===============
@@ -79,7 +80,7 @@ given in section 2.3. They are empty in the layout and open in the abstract,
 with the clearance that a NoC wire of minimum width on the track needs. A
 NoC wire must be of minimum width and stay on its track, since the engine's
 parasitics and timing model hold exactly such a wire on every reserved
-track. Over the spine the bus plan check of signoff-10 gives the NoC 1,018
+track. Over the spine the bus plan check of signoff-11 gives the NoC 1,018
 tracks, the engine's supply straps 680 and its signals 1,356
 (Ettringite-MME bus plan, section 4). Over the tiles M7 carries only the engine's supply straps
 between the NoC tracks.
@@ -100,10 +101,10 @@ VDD   160     *x* = 9.68, *y* = 21.60     10 columns by 16 rows, 43.2
 VSS   135     *x* = 28.08, *y* = 43.20    9 columns by 15 rows, 43.2
 ====  ======  ==========================  ==========================
 
-The engine draws 848.7 mW in the workload at the typical corner, or about
+The engine draws 848.6 mW in the workload at the typical corner, or about
 1.21 A through each rail at 0.70 V. The eight tiles take 678 mW of it
 (121 mA each) and the spine with its SRAMs the rest (sign-off of
-signoff-10). That is about 7.6 mA on average for each VDD landing and 9.0 mA
+signoff-11). That is about 7.6 mA on average for each VDD landing and 9.0 mA
 for each VSS landing.
 
 The static IR drop is limited to 3% on each rail, counted from the landings
@@ -115,9 +116,9 @@ and grid comes on top of the 3%.
 ===========================================  =====  =====  =====  ===============================
 Share                                        Limit  VDD    VSS    Run
 ===========================================  =====  =====  =====  ===============================
-Engine, landings to its cells and tile pins  2%     1.07%  1.70%  sign-off of signoff-10
-Engine, at the worst tile landing            2%     0.57%  1.69%  own IR check of signoff-10
-Tile, its pins to its cells                  1%     0.63%  0.52%  sign-off of signoff-10
+Engine, landings to its cells and tile pins  2%     1.07%  1.70%  sign-off of signoff-11
+Engine, at the worst tile landing            2%     0.57%  1.69%  own IR check of signoff-11
+Tile, its pins to its cells                  1%     0.63%  0.52%  sign-off of signoff-11
 Chip, bumps and grid up to the landings      none
 ===========================================  =====  =====  =====  ===============================
 
@@ -129,21 +130,21 @@ to each other. Both run at 200 MHz in the ``shift`` mode. The insertion delay
 of a clock is the time from its edge at the pin to the mean arrival at the
 engine registers. It is listed below for each corner, from an ideal edge at
 the pin, as the timing views and the hand-off constraints count it (header
-of the hand-off constraints of signoff-10), and with the
+of the hand-off constraints of signoff-11), and with the
 ``BUFx4_ASAP7_75t_R`` driver that the engine's own constraints put on the
-pin (clock check of signoff-10, which reads the slow and fast corners only).
+pin (clock check of signoff-11, which reads the slow and fast corners only).
 The figures come from the ``func`` constraints and the layout's extracted
 parasitics.
 
 ===========  =======  ========================  ========================
 Clock        Corner   Ideal edge at the pin     BUFx4 driving the pin
 ===========  =======  ========================  ========================
-``clk``      slow     436.8 ps                  447.7 ps
-``clk``      typical  357.5 ps                  not measured
-``clk``      fast     316.4 ps                  321.4 ps
-``apb_clk``  slow     41.9 ps                   56.6 ps
-``apb_clk``  typical  33.4 ps                   not measured
-``apb_clk``  fast     28.9 ps                   35.4 ps
+``clk``      slow     433.5 ps                  444.2 ps
+``clk``      typical  353.8 ps                  not measured
+``clk``      fast     312.5 ps                  317.4 ps
+``apb_clk``  slow     44.8 ps                   61.5 ps
+``apb_clk``  typical  35.5 ps                   not measured
+``apb_clk``  fast     30.6 ps                   37.8 ps
 ===========  =======  ========================  ========================
 
 The chip balances its clock tree to the engine as to one sink with that
@@ -151,7 +152,7 @@ insertion delay at its ``clk`` pin, so the edge must reach the pin early by
 the insertion delay of the corner. The mean arrival at the engine registers
 then coincides with the arrival at the registers of the NoC router. The tree
 is balanced at the slow corner and checked at the fast one, where the
-engine's insertion delay is 120.4 ps shorter. Any difference between the
+engine's insertion delay is 121.0 ps shorter. Any difference between the
 router's arrival and the engine's mean comes out of the port budgets of
 section 6. ``apb_clk`` is balanced in the same way, and its budgets leave
 ample room.
@@ -178,9 +179,9 @@ below have logic between pin and register.
 * The APB inputs pass the address decode before the APB output registers
   and CTRL.
 
-The port registers are clocked within 5.6 ps of the mean arrival at the
-engine registers at the slow corner (7.3 ps flat with the tiles), against a
-limit of 30 ps (clock check of signoff-10). The budgets below count from that
+The port registers are clocked within 6.0 ps of the mean arrival at the
+engine registers at the slow corner (4.8 ps flat with the tiles), against a
+limit of 30 ps (clock check of signoff-11). The budgets below count from that
 mean arrival. The engine's timing assumes a ``BUFx4_ASAP7_75t_R`` driving
 each input and a load of 5 fF on each output.
 
@@ -200,8 +201,8 @@ Ports                              Dir    Budget outside the engine             
 =================================  =====  ==============================================  ========
 
 Against these budgets the tightest port path inside the engine,
-``result_ready`` into the spare register of the result port, has +9.7 ps of
-setup slack at the slow corner (sign-off of signoff-10).
+``route_valid`` into the spare register of the route port, has +7.4 ps of
+setup slack at the slow corner (sign-off of signoff-11).
 
 The hand-off constraints (section 1) write these budgets as numeric delays
 against an ideal edge at the clock pin, adding the insertion delay of the
@@ -267,21 +268,21 @@ cycle after that (Ettringite-MME specification, section 5).
 
 Scan is full, with 37 chains on ``scan_in`` and ``scan_out``, each within
 one clock domain (Ettringite-MME clocks, resets and test, section 4). The
-chains hold the flops listed below (scan stitch of the layout of route-7,
-rebuilt at adf89da).
+chains hold the flops listed below (scan stitch of the layout of a5fa56d in
+signoff-11).
 
 =====================  ======  =============  ===============
 Chains                 Count   Clock          Flops each
 =====================  ======  =============  ===============
 Tile chains, 0 to 31   32      ``clk``        1,280 or 1,281
-Spine, 32 to 35        4       ``clk``        2,087 or 2,088
+Spine, 32 to 35        4       ``clk``        2,088
 Spine APB, 36          1       ``apb_clk``    83
 =====================  ======  =============  ===============
 
 ``scan_en`` is held low in functional mode and changes only with both clocks
 stopped. The tester must hold it stable for two shift periods (10 ns) before
-the next clock edge. Its buffer tree reaches its last load at 1,436.2 ps
-at the slow corner (bus plan check of signoff-10).
+the next clock edge. Its buffer tree reaches its last load at 1,107.6 ps
+at the slow corner (bus plan check of signoff-11).
 
 10. Timing model bounds
 =======================
@@ -294,13 +295,13 @@ track. Each timing view takes the coupling to these wires at a Miller factor
 of its own, stated at the head of the view, as listed below. The engine was
 closed against Miller 2 for setup at the slow corner and Miller 0 for hold
 at the fast corner. The flat timing of the engine with its tiles meets both
-bounds (NoC coupling check of signoff-10).
+bounds (NoC coupling check of signoff-11).
 
 =============  =============  ====================================  ==========================
-Timing view    Miller factor  NoC wires taken as                    Flat timing, signoff-10
+Timing view    Miller factor  NoC wires taken as                    Flat timing, signoff-11
 =============  =============  ====================================  ==========================
-slow           2              switching against the engine's wires  +4.8 ps setup at SS
-typical        1              grounded                              +9.3 ps setup at SS
+slow           2              switching against the engine's wires  +4.7 ps setup at SS
+typical        1              grounded                              +7.1 ps setup at SS
 fast           0              switching with the engine's wires     +9.3 ps hold at FF
 =============  =============  ====================================  ==========================
 
@@ -319,9 +320,10 @@ misses the layout on a port, the flow moves that table onto the layout's
 values and lists it at the head of the view. On the release layout it moved
 seven arcs at the slow corner, among them the clock-to-output of
 ``weight_ready`` by -237.7 ps. On this layout it moved none, and all 4,024
-arcs of each corner agree within 1.46 ps at the slow corner, 1.19 ps at
-the typical and 0.91 ps at the fast (timing model check of signoff-10). The ``scan_out`` ports keep their clock-to-output arcs
-in every view, for the chip's ``shift`` mode.
+arcs of each corner agree within 3.02 ps at the slow corner, 1.14 ps at
+the typical and 0.83 ps at the fast (timing model check of signoff-11). The
+``scan_out`` ports keep their clock-to-output arcs in every view, for the
+chip's ``shift`` mode.
 
 10.3 SRAM views
 ---------------
@@ -336,9 +338,9 @@ SRAM to the broadcast head, and the codebook reads in every tile.
 ========
 
 * The engine and the tile are signed off on this layout: ``make signoff``
-  from a clean clone of 503024d gave SIGNOFF PASS at both levels and
-  passed every own check (run signoff-10, record "make signoff runs",
-  section 7). The release bars have not been run on this layout. Release
+  from a clean clone of a5fa56d gave SIGNOFF PASS at both levels and
+  passed every own check (run signoff-11, record "make signoff runs",
+  section 8). The release bars have not been run on this layout. Release
   1.0 (76b69c2) passed them on the layout of 999cc1d (section 6 of the same
   record).
 * The NoC coupling bounds are pessimistic and were not checked by a

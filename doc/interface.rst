@@ -24,10 +24,10 @@ listed below have logic between pin and register.
 * The APB inputs pass the address decode before the APB output registers
   and CTRL.
 
-The tightest of them inside the engine is ``result_ready`` into the spare
-register of the result port, with +9.7 ps of setup slack at the slow corner
+The tightest of them inside the engine is ``route_valid`` into the spare
+register of the route port, with +7.4 ps of setup slack at the slow corner
 against the north port delay of Ettringite-MME specification, section 7.1
-(sign-off run signoff-10).
+(sign-off run signoff-11).
 
 1. Engine ports
 ===============

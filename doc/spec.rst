@@ -472,9 +472,10 @@ station registers the same arrival as the tile registers.
 ---------------
 
 The requirements name four risks of the architecture. The layout that
-503024d builds answers each of them with the figures in the table below,
-from the own checks and the layout logs of the sign-off run signoff-10. Slacks are setup slacks at the slow corner with the derates
-and uncertainty of section 7.1.
+a5fa56d builds answers each of them with the figures in the table below,
+from the own checks and the layout logs of the sign-off run signoff-11.
+Slacks are setup slacks at the slow corner with the derates and uncertainty
+of section 7.1.
 
 .. list-table::
    :header-rows: 1
@@ -488,24 +489,24 @@ and uncertainty of section 7.1.
        left.
      - The broadcast reaches the lane operand registers in 5 register stages
        in all eight tiles. Its segments B1 to B5 meet timing with at least
-       +139.4 ps (B1, behind the bank SRAM access), and B5 drives 640 paths
-       to the pins of all eight tiles with +310.8 ps. Of the 3,054 M7 tracks
+       +140.3 ps (B1, behind the bank SRAM access), and B5 drives 640 paths
+       to the pins of all eight tiles with +338.3 ps. Of the 3,054 M7 tracks
        over the spine, 1,018 belong to the NoC and 680 carry supply straps,
-       which leaves 1,356 tracks (44%) to signals. Their wires fill 15.4% of
+       which leaves 1,356 tracks (44%) to signals. Their wires fill 15.7% of
        the length of those tracks, and global routing used 2.5% of the M7
        capacity with no overflow on any layer.
-     - Broadcast latency and bus plan checks of signoff-10, Ettringite-MME
+     - Broadcast latency and bus plan checks of signoff-11, Ettringite-MME
        bus plan, sections 4 and 7
    * - The 256-bit weight stream and eight 32-bit result buses compete for
        the same tracks.
      - The two buses meet on M7 over the bank block, where the weight trunk
-       runs south to trunk station 1 (L3, 269 bits, 519 um, 4,692 M7
+       runs south to trunk station 1 (L3, 269 bits, 525 um, 4,978 M7
        shapes) and the results of rows 2 and 3 return north from it (R4,
-       136 bits, 402 um, 1,941 M7 shapes). L3 meets timing with +376.1 ps
-       and R4 with +376.4 ps. Every weight segment (L1 to L5) keeps at
-       least +226.6 ps and every result segment (R1 to R6) at least
-       +234.3 ps. Routing ended with no overflow and no violation.
-     - Bus plan check of signoff-10, Ettringite-MME bus plan, section 7
+       136 bits, 407 um, 1,636 M7 shapes). L3 meets timing with +372.2 ps
+       and R4 with +355.6 ps. Every weight segment (L1 to L5) keeps at
+       least +228.2 ps and every result segment (R1 to R6) at least
+       +192.1 ps. Routing ended with no overflow and no violation.
+     - Bus plan check of signoff-11, Ettringite-MME bus plan, section 7
    * - Inside the tile, the codebook read, decode and multiply path starts
        behind a 218 ps SRAM access.
      - The codebook read has a pipeline stage of its own, from the SRAM
@@ -515,12 +516,12 @@ and uncertainty of section 7.1.
        (section 4.2). The worst path behind a codebook read, into a lane's
        weight register, has +336.8 ps, and the worst behind a code buffer
        read +336.7 ps.
-     - Codebook path check (``check-codebook``) of signoff-10
+     - Codebook path check (``check-codebook``) of signoff-11
    * - Tile pins must reach the spine from both mirrored orientations.
      - Every tile pin is on the spine-facing edge, and mirroring keeps
        their order. The row segments join all eight tiles, four placed MY
-       and four R0: B5 with 640 paths (longest 149 um, +310.8 ps), L5 with
-       1,112 paths (171 um, +323.9 ps) and R1 with 273 paths (158 um,
-       +380.9 ps). All 64 tile chain hops (C1) join their pins. The check
+       and four R0: B5 with 640 paths (longest 150 um, +338.3 ps), L5 with
+       1,112 paths (179 um, +322.3 ps) and R1 with 273 paths (173 um,
+       +380.3 ps). All 64 tile chain hops (C1) join their pins. The check
        does not report the two orientations apart.
-     - Bus plan check of signoff-10, Ettringite-MME bus plan, section 7
+     - Bus plan check of signoff-11, Ettringite-MME bus plan, section 7
