@@ -75,7 +75,7 @@
       "+test=stalls",
       "+test=reset_core",
       "+test=reset_apb",
-      "+test=reset_both",
+      "+test=reset_both,reset_edge",
       "+test=apb",
       "+test=nb_change,bank_order,stray_beat"
     ]

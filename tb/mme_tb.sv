@@ -533,6 +533,10 @@ module mme_tb;
   logic [1:0]  epoch_expected = 2'd1;
   logic        flush_owed     = 1'b0;
 
+  // Set by reset_edge: the memory side delivers beats until the readies
+  // fall and drops every owed beat from then on
+  logic        drop_at_ready  = 1'b0;
+
   longint      result_cycle [MAX_RESULTS];
   longint      first_result_cycle;
   longint      last_result_cycle;
@@ -617,7 +621,7 @@ module mme_tb;
   // Activation beats
   // ==========================================================================
   always @(posedge clk) begin
-    if (flush_owed) begin
+    if (flush_owed || (drop_at_ready && !act_ready)) begin
       act_queue.delete();
       act_beat_index = 0;
       act_stray_on   = 1'b0;
@@ -661,7 +665,7 @@ module mme_tb;
   always @(posedge clk) begin
     request_t head;
     logic     corrupt;
-    if (flush_owed) begin
+    if (flush_owed || (drop_at_ready && !weight_ready)) begin
       weight_queue.delete();
       weight_beat_index = 0;
       weight_stray_on   = 1'b0;
@@ -711,6 +715,20 @@ module mme_tb;
         end
       end
     end
+  end
+
+  // Whether a weight beat transferred at the last edge before weight_ready
+  // fell, that is, at the edge at which a core reset took effect
+  logic weight_taken_last    = 1'b0;
+  logic weight_ready_last    = 1'b0;
+  logic weight_taken_at_fall = 1'b0;
+
+  always @(posedge clk) begin
+    if (weight_ready_last && !weight_ready) begin
+      weight_taken_at_fall = weight_taken_last;
+    end
+    weight_taken_last = weight_valid && weight_ready;
+    weight_ready_last = weight_ready;
   end
 
   // ==========================================================================
@@ -1906,6 +1924,60 @@ module mme_tb;
     run_batch(2, 1'b0);
   endtask
 
+  // --------------------------------------------------------------------------
+  // Beat at the edge at which the resets take effect
+  // --------------------------------------------------------------------------
+  // Both resets come in the middle of a weight load of epoch 1. The memory
+  // side goes on delivering until the readies fall and drops the owed beats
+  // then, so a weight beat transfers at the edge at which the core reset
+  // takes effect (Ettringite-MME interface, section 12), and the epoch after
+  // the release is 1 again, that of the beat. The reset discards the beat:
+  // no error flag is set, and the next batch runs as from power-on.
+  task automatic run_reset_edge();
+    int waited;
+
+    start_batch(0);
+    waited = 0;
+    while (!(weight_valid && weight_ready && weight_beat_index >= WEIGHT_BEATS / 4
+             && weight_beat_index < 3 * WEIGHT_BEATS / 4) && waited < IDLE_LIMIT) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited == IDLE_LIMIT) begin
+      fail("no weight load under way in the first batch");
+    end
+    if (epoch_expected != 2'd1) begin
+      fail($sformatf("weight load of epoch %0d, expected 1", epoch_expected));
+    end
+
+    weight_taken_at_fall = 1'b0;
+    drop_at_ready        = 1'b1;
+    rst_n                = 1'b0;
+    apb_rst_n            = 1'b0;
+    #(RESET_NS);
+    rst_n                = 1'b1;
+    apb_rst_n            = 1'b1;
+    core_release_time    = $realtime;
+    apb_release_time     = $realtime;
+    epoch_expected       = 2'd1;
+    ctrl_value           = 32'd0;
+    batches_done         = 0;
+    // the readies stay low for at least 8 clk cycles after the release
+    @(negedge clk);
+    drop_at_ready        = 1'b0;
+    if (!weight_taken_at_fall) begin
+      fail("no weight beat transferred at the edge at which the core reset took effect");
+    end
+
+    fork
+      wait_core_running();
+      abandon_batch(1);
+    join
+    expect_status(32'hFFFF_FFFF, 32'd0);
+    check_batches(0);
+    run_batch(1, 1'b0);
+  endtask
+
   task automatic sweep_both_reset(input logic write, input logic [11:0] addr, input logic [31:0] wdata);
     logic [31:0] rdata;
     logic        slverr;
@@ -2047,6 +2119,7 @@ module mme_tb;
       "reset_core":   run_reset_core();
       "reset_apb":    run_reset_apb();
       "reset_both":   run_reset_both();
+      "reset_edge":   run_reset_edge();
       "apb":          run_apb();
       "nb_change":    run_nb_change();
       "bank_order":   run_bank_order();

@@ -201,6 +201,17 @@ def reset_runs(seed, with_errors=False):
             Batch(records_for(last, generator), 2, seed + 2)]
 
 
+def reset_edge():
+    generator = random.Random(0xB101)
+
+    # Both resets come while the first batch loads its weights, and the
+    # second batch runs after them
+    interrupted = {0: (8, 9), 1: (8, 9), 2: (8, 9), 3: (8, 9)}
+    after = {5: (8, 9)}
+    return [Batch(records_for(interrupted, generator), 2, 0xB101),
+            Batch(records_for(after, generator), 2, 0xB102)]
+
+
 def apb():
     generator = random.Random(0xC001)
     records = [model.Route(1, 0, 1, gate(generator), gate(generator)),
@@ -274,6 +285,7 @@ RUNS = {
     "reset_core":   lambda: reset_runs(0x9001),
     "reset_apb":    lambda: reset_runs(0xA001, with_errors=True),
     "reset_both":   lambda: reset_runs(0xB001),
+    "reset_edge":   reset_edge,
     "apb":          apb,
     "nb_change":    nb_change,
     "bank_order":   bank_order,
