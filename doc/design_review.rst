@@ -9,10 +9,12 @@ section 3. Each entry below is stated with its failing case, its severity, the
 fix or the reason for none, and the test or run that covers it with its
 result. Testbench runs are named by their ``test`` argument, and the own
 checks by their make target. The sign-off bench step passed all twelve runs
-at 744b55d (run record "First mutant runs", section 4) and again at 16dfd1b,
-after the spine repairs of section 3, so every entry that passes at 744b55d
-passes at 16dfd1b as well. The RTL and the testbench have not changed since
-16dfd1b. Run names such as signoff-11 are those of the run table.
+at 744b55d (run record "First mutant runs", section 4), again at 16dfd1b,
+after the spine repairs of section 3, and at 861fdee, where the testbench
+gained ``test=reset_edge`` (run record "Weight beat at the reset edge"). So
+every entry that passes at 744b55d passes at 861fdee as well. The RTL has
+not changed since c1c8a00, nor the testbench since 861fdee. Run names such
+as signoff-11 are those of the run table.
 
 1. Plan review
 ==============

@@ -636,7 +636,10 @@ below. Where the order is free, the table says so.
      - Accepted and discarded, no error.
    * - Stream beat on the rising edge at which the core reset takes effect
      - Transfers if valid and ready are both high at that edge. A request
-       sent this way is answered with the old epoch.
+       sent this way is answered with the old epoch. An ``act_`` or
+       ``weight_`` beat taken this way is discarded by the reset. It sets no
+       error and counts toward no request, also when both resets are active
+       and the epoch after the release equals the beat's.
    * - ``gather_valid`` or ``result_valid`` high when the core reset takes
        effect
      - Withdrawn. The port is quiet by the fourth rising ``clk`` edge after
