@@ -79,7 +79,11 @@ The sign-off bench step on 861fdee read::
     figures: bench_lane_occupancy_permille=997 bench_macs_per_cycle=255 bench_cycles=36115
 
 The bench of 3aa67d8 took 55 s on this machine in the same step, so the new
-test adds about 2 s. signoff-11 measured 42 s for the bench of 16dfd1b on
+test adds about 2 s. The CI run of 861fdee (``.ci/run`` in a clean clone,
+26 passed, 0 failed, 37 min) ran the bench in 56 s, and its mutant and
+coverage steps gave the figures of signoff-11: mutants 90% and 80% (control)
+with survivors 14, 17 and 19 (and 91, 99, 102 and 103 among the control
+mutants), and engine coverage 98.8% of lines and 98.1% of branches. signoff-11 measured 42 s for the bench of 16dfd1b on
 another machine.
 
 The test's own checks were each seen to fail once. With the wait changed to
